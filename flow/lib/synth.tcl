@@ -41,7 +41,12 @@ dfflibmap -liberty $tech_dff_library {*}$dont_use_args
 opt
 
 # LOGIC
-# The script maps for delay, then buffers and sizes against the slow corner.
+# ABC maps with its newer mapper (&nf) against the block's delay target, then
+# buffers and sizes against the same target at the slow corner. The older
+# 'map' command took no useful target here: it read the block as about 5 ns
+# long, and its area recovery swung between 70,000 and 114,000 gates on
+# nearly equal RTL. With &nf at 750 ps the present RTL maps to 88,108 cells
+# against 129,274 with 'map'.
 set liberty_args {}
 foreach lib [concat $tech_libraries(SS) $tech_macro_libraries] {
   lappend liberty_args -liberty $lib
@@ -51,7 +56,8 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell $tech_synthesis_driver"
 puts $channel "set_load $tech_synthesis_load_ff"
 close $channel
-abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
+set target $synth_target_ps
+abc -script "+strash;&get -n;&fraig -x;&put;scorr;dc2;dretime;strash;&get -n;&dch -f;&nf -D $target;&put;buffer -c;upsize -c -D $target;dnsize -c -D $target;stime -c" \
   -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets
