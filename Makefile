@@ -145,7 +145,7 @@ cases:
 	python3 model/make_cases.py --columns $(COLUMNS) --out tests/cases
 
 test:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/ci/bench
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/ci/bench
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml --early $(BLOCK_DIR)/3_1_gplace.odb --out build/ci/early
 	STAGE_DB=$(BLOCK_DIR)/3_1_gplace.odb $(OPENROAD) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
