@@ -51,12 +51,12 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 20
 
-# Hold is repaired on placement estimates: with routed estimates every hold
-# buffer reroutes its nets, and the pass showed no progress in 26 minutes on
-# the full-size block. The setup repair above speeds up scan flops, and their
-# short scan links read alike either way.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $clock_hold_margin_ps
+# Hold was repaired at the tree stage and is not repaired here. A hold pass
+# on routed estimates showed no progress in 26 minutes on the full-size
+# block, and one on placement estimates after the setup repair crashed the
+# incremental global route that follows it (signal 11 in the router's
+# dirty-net callback). What the setup repair takes from hold is mended on
+# the routed database by the ECO stage.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
