@@ -1,7 +1,7 @@
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/salmon_pal"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$block_dir/6_final.v"}]
 set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$block_dir/scan_chains.txt"}]
-set work_dir build/scan_shift
+set work_dir [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "build/scan_shift"}]
 set cell_dir $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 proc read_file {path} {
@@ -42,6 +42,29 @@ if {[catch {
     lappend hex [format %x [dict get $lengths $chain]]
   }
   write_file $work_dir/lengths.hex "[join $hex \n]\n"
+
+  # FAULT COPY
+  # With FAULT=1 the middle flop of chain 7 takes its scan input from a tie,
+  # which breaks the chain at that link.
+  if {[info exists ::env(FAULT)] && $::env(FAULT)} {
+    set flops [lsearch -all -inline -regexp $lines {^7 \d+ \S+ SDF}]
+    set victim [lindex [regexp -all -inline {\S+} [lindex $flops [expr {[llength $flops] / 2}]]] 2]
+    set victim [string map {\\ {}} $victim]
+    set text [read_file $netlist]
+    set start [string first "\\$victim " $text]
+    if {$start < 0} {
+      set start [string first " $victim (" $text]
+    }
+    set pin [string first .SI( $text $start]
+    set end [string first ) $text $pin]
+    if {$start < 0 || $pin < 0 || $pin > [string first ";" $text $start]} {
+      error "no scan input of $victim in $netlist"
+    }
+    set text [string replace $text [expr {$pin + 4}] [expr {$end - 1}] 1'b0]
+    set netlist $work_dir/fault.v
+    write_file $netlist $text
+    puts "fault: $victim takes its scan input from a tie"
+  }
 
   # CELL MODELS
   # The kit's models are RVT. Each Vt of the netlist gets a copy under its own

@@ -4,6 +4,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 16;
   localparam int MAX_LENGTH = 4096;
+  localparam int CHECKED = 256;   // bits checked per chain
 
   logic          clock = 1'b0;
   logic [15:0]   scan_in = '0;
@@ -44,7 +45,7 @@ module scan_shift_tb;
   // a chain of odd length delivers its input inverted.
   int lengths [CHAINS];
   int longest;
-  bit sent [CHAINS][MAX_LENGTH * 2 + 64];
+  bit sent [CHAINS][MAX_LENGTH + CHECKED];
 
   initial begin
     string file;
@@ -67,15 +68,22 @@ module scan_shift_tb;
 
   // SHIFT
   // The input changes on the falling edge, and the output is sampled there,
-  // after the rising edge at which the chain last moved.
+  // after the rising edge at which the chain last moved. Each chain gets
+  // random runs of 2 to 17 equal bits, since a fresh random bit every cycle
+  // toggles half the flops and their logic cones and made the run take
+  // 14 minutes on the full-size netlist. Every run edge still shows a chain
+  // one flop too long or too short, and the flop count's parity shows in
+  // every bit.
   int unsigned seed = 32'h5a17_c3e9;
   int errors [CHAINS];
   int checked [CHAINS];
+  int run_left [CHAINS];
+  bit level [CHAINS];
 
   initial begin
     int cycles;
     #1;
-    cycles = 2 * longest + 64;
+    cycles = longest + CHECKED;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clock);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -92,25 +100,39 @@ module scan_shift_tb;
             errors[chain]++;
           end
         end
-        seed = seed * 1103515245 + 12345;
-        sent[chain][cycle] = seed[16];
+        if (run_left[chain] == 0) begin
+          seed = seed * 1103515245 + 12345;
+          level[chain] = ~level[chain];
+          run_left[chain] = 2 + seed[19:16];
+        end
+        run_left[chain]--;
+        sent[chain][cycle] = level[chain];
         scan_in[chain] = sent[chain][cycle];
       end
     end
 
     begin
       int failed;
+      int wrong;
+      int fewest;
+      string broken;
       failed = 0;
+      wrong = 0;
+      fewest = cycles;
+      broken = "";
       for (int chain = 0; chain < CHAINS; chain++) begin
         $display("chain %0d: length %0d, %0d bits checked, %0d wrong", chain, lengths[chain], checked[chain], errors[chain]);
+        fewest = checked[chain] < fewest ? checked[chain] : fewest;
+        wrong += errors[chain];
         if (errors[chain] != 0 || checked[chain] == 0) begin
           failed++;
+          broken = {broken, $sformatf(" %0d", chain)};
         end
       end
       if (failed) begin
-        $display("FAIL scan shift: %0d of %0d chains broken", failed, CHAINS);
+        $display("FAIL scan shift: %0d of %0d chains broken (chain%s), %0d bits wrong", failed, CHAINS, broken, wrong);
       end else begin
-        $display("PASS scan shift: %0d chains, %0d shift cycles, every bit out after its chain length", CHAINS, cycles);
+        $display("PASS scan shift: %0d chains, %0d shift cycles, at least %0d bits out of each chain, none wrong", CHAINS, cycles, fewest);
       end
     end
     $finish;
