@@ -5,8 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
 fail() {
-  echo "reset_x_check: $1"
-  echo "FAIL"
+  echo "FAIL reset X check: $1"
   exit 1
 }
 
@@ -27,7 +26,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [ -f "$cells" ] || fail "no ICG cell model at $cells"
 [ -f tb/reset_x_tb.sv ] || fail "no tb/reset_x_tb.sv"
 
-work=build/reset_x_check/$mode
+work=${WORK_DIR:-build/reset_x_check}/$mode
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 
@@ -66,5 +65,8 @@ grep -E '^(reset_x_tb:|error:|ERROR)' "$work/judged.log" | head -40
 if grep -q '^ERROR' "$work/judged.log"; then
   fail "an RTL assertion failed after reset, see $work/run.log"
 fi
-[ "$(grep -xE 'PASS|FAIL' "$work/run.log" | tail -n 1)" = "PASS" ] || fail "the testbench did not pass, see $work/run.log"
-echo "PASS"
+summary=$(grep -E '^reset_x_tb: [0-9]+ errors' "$work/run.log" | tail -n 1)
+summary=${summary#reset_x_tb: }
+[ "$(grep -xE 'PASS|FAIL' "$work/run.log" | tail -n 1)" = "PASS" ] || fail "the testbench did not pass (${summary:-no summary}), see $work/run.log"
+[ -n "$summary" ] || fail "no summary line in $work/run.log"
+echo "PASS reset X check: $summary"

@@ -1,16 +1,19 @@
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/salmon_pal"}]
 set stage $::env(STAGE)
 set odb $::env(ODB)
+set setup [expr {[info exists ::env(TECH_SETUP)] ? $::env(TECH_SETUP) : "build/tech/setup.tcl"}]
 set worst_count 500
 
 # Setup slack at the slow corner, with the stage's margin in the uncertainty
 # and its own parasitics: placement estimates before global route, routed
 # estimates after it, and the extracted SPEF for the routed design.
 if {[catch {
-  if {![file exists $odb]} {
-    error "no $odb"
+  foreach path [list $odb $setup] {
+    if {![file exists $path]} {
+      error "no $path"
+    }
   }
-  source $::env(TECH_SETUP)
+  source $setup
   foreach lib [concat $tech_libraries(SS) $tech_macro_libraries] {
     read_liberty $lib
   }
@@ -18,14 +21,27 @@ if {[catch {
   if {$stage ne "place"} {
     set ::clock_tree_built 1
   }
-  set ::flow_setup_margin_ps [expr {$stage eq "routed" ? 0 : $tech_setup_margin_ps($stage)}]
+  # With FAULT=1 the routed figures carry 100 ps of extra uncertainty, which
+  # makes every pre-route stage read optimistic.
+  if {$stage ne "routed"} {
+    set ::flow_setup_margin_ps $tech_setup_margin_ps($stage)
+  } elseif {[info exists ::env(FAULT)] && $::env(FAULT)} {
+    set ::flow_setup_margin_ps 100
+  } else {
+    set ::flow_setup_margin_ps 0
+  }
   read_sdc constraints/func.sdc
-  source $tech_rc_script
+  # The set-up names its RC script relative to the flow's run folder, and the
+  # generator always writes it beside the set-up.
+  source [file join [file dirname $setup] [file tail $tech_rc_script]]
   switch $stage {
     place - cts {
       estimate_parasitics -placement
     }
     global_route {
+      if {![grt::have_routes]} {
+        error "$odb holds no global routes"
+      }
       estimate_parasitics -global_routing
     }
     routed {
