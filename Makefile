@@ -128,7 +128,7 @@ $(BLOCK_DIR)/6_final.gds: $(STAMPS)/finish
 # SIGN-OFF
 signoff: $(BLOCK_DIR)/6_final.gds
 	-signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log
-	scripts/reset_x_check.sh
+	scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log
 
 # GLOBAL PLACEMENT ALONE, FOR CI
 gplace: $(BLOCK_DIR)/3_1_gplace.odb

@@ -14,15 +14,23 @@ set stages [list \
   cts $block_dir/4_cts.odb \
   global_route $block_dir/5_1_grt.odb \
   routed $block_dir/6_final.odb]
+foreach {stage odb} $stages {
+  set name [string toupper $stage]_ODB
+  if {[info exists ::env($name)]} {
+    dict set stages $stage $::env($name)
+  }
+}
+foreach path [concat [dict values $stages] [list $spef]] {
+  if {![file exists $path]} {
+    puts "FAIL slack correlation: no $path"
+    exit 1
+  }
+}
 file mkdir $work_dir
 set ::env(SPEF) $spef
 set sessions {}
 set endings {}
 foreach {stage odb} $stages {
-  set name [string toupper $stage]_ODB
-  if {[info exists ::env($name)]} {
-    set odb $::env($name)
-  }
   set ::env(STAGE) $stage
   set ::env(ODB) $odb
   set log $work_dir/$stage.log
