@@ -89,9 +89,13 @@ if {[catch {
 
   # SIMULATION
   set log $work_dir/scan_shift.log
-  exec iverilog -g2012 -o $work_dir/scan_shift.vvp -s scan_shift_tb \
-    scripts/scan_shift_tb.sv $netlist {*}$models {*}[glob macros/*.v] >& $work_dir/compile.log
-  exec vvp -n $work_dir/scan_shift.vvp +lengths=$work_dir/lengths.hex > $log
+  if {[catch {exec iverilog -g2012 -o $work_dir/scan_shift.vvp -s scan_shift_tb \
+      scripts/scan_shift_tb.sv $netlist {*}$models {*}[glob macros/*.v] >& $work_dir/compile.log}]} {
+    error "compile failed, see $work_dir/compile.log"
+  }
+  if {[catch {exec timeout 1200 vvp -n $work_dir/scan_shift.vvp +lengths=$work_dir/lengths.hex > $log} message]} {
+    error "simulation ended abnormally ($message), see $log"
+  }
   set result [read_file $log]
 } message]} {
   puts "FAIL scan shift: $message"
