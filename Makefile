@@ -34,7 +34,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gplace place cts route finish ci-flow cases test tech FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco finish ci-flow cases test tech FORCE
 
 all: place
 
@@ -99,26 +99,52 @@ $(BLOCK_DIR)/4_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-# ROUTING
-route: $(BLOCK_DIR)/5_route.odb
+# GLOBAL ROUTING
+grt: $(BLOCK_DIR)/5_1_grt.odb
 
-ROUTE_INPUTS = $(BLOCK_DIR)/4_cts.odb flow/lib/route.tcl flow/lib/common.tcl flow/$(BLOCK)/clock.tcl \
+GRT_INPUTS = $(BLOCK_DIR)/4_cts.odb flow/lib/grt.tcl flow/lib/common.tcl flow/$(BLOCK)/clock.tcl \
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
 
-$(STAMPS)/route: $(BLOCK_DIR)/4_cts.odb FORCE
+$(STAMPS)/grt: $(BLOCK_DIR)/4_cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS),openroad -version)
+
+$(BLOCK_DIR)/5_1_grt.odb: $(STAMPS)/grt
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/lib/grt.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+# DETAILED ROUTING
+route: $(BLOCK_DIR)/5_route.odb
+
+ROUTE_INPUTS = $(BLOCK_DIR)/5_1_grt.odb flow/lib/route.tcl flow/lib/common.tcl flow/$(BLOCK)/clock.tcl \
+  flow/$(BLOCK)/setup.tcl $(TECH_SETUP)
+
+$(STAMPS)/route: $(BLOCK_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),openroad -version)
 
 $(BLOCK_DIR)/5_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
+# ECO ON THE ROUTED DATABASE
+eco: $(BLOCK_DIR)/5_3_eco.odb
+
+ECO_INPUTS = $(BLOCK_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/common.tcl flow/$(BLOCK)/clock.tcl \
+  flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
+
+$(STAMPS)/eco: $(BLOCK_DIR)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),openroad -version)
+
+$(BLOCK_DIR)/5_3_eco.odb: $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
 # FINAL DATABASE, GDS AND HAND-OFF VIEWS
 finish: $(BLOCK_DIR)/6_final.gds
 
-FINISH_INPUTS = $(BLOCK_DIR)/5_route.odb flow/lib/finish.tcl flow/lib/common.tcl \
+FINISH_INPUTS = $(BLOCK_DIR)/5_3_eco.odb flow/lib/finish.tcl flow/lib/common.tcl \
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(CONSTRAINTS)
 
-$(STAMPS)/finish: $(BLOCK_DIR)/5_route.odb FORCE
+$(STAMPS)/finish: $(BLOCK_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),openroad -version)
 
 $(BLOCK_DIR)/6_final.gds: $(STAMPS)/finish

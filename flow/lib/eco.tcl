@@ -1,0 +1,142 @@
+source $::env(TECH_SETUP)
+source flow/$::env(BLOCK)/setup.tcl
+source flow/$::env(BLOCK)/clock.tcl
+source flow/lib/common.tcl
+set block_dir $::env(BLOCK_DIR)
+set rcx_rules $tech_platform_dir/rcx_patterns.rules
+set start_time [clock seconds]
+
+# DATABASE AND VIEWS
+read_db $block_dir/5_route.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints global_route
+source $tech_rc_script
+set_dont_use $tech_dont_use
+set block [ord::get_db_block]
+set signal_layers $tech_min_routing_layer-$tech_max_routing_layer
+set_routing_layers -signal $signal_layers -clock $clock_routing_layers
+
+# EXTRACTED TIMING
+# The routed database is extracted as at the finish stage, and each corner
+# reads the same parasitics.
+define_process_corner -ext_model_index 0 X
+proc extracted_timing {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  set figures {}
+  foreach side {max min} {
+    lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  }
+  return $figures
+}
+
+proc timing_line {label figures} {
+  return [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label {*}$figures]
+}
+
+set before [extracted_timing $block_dir/5_3_eco_before.spef]
+puts "eco: [timing_line {routed, extracted} $before]"
+lassign $before setup_wns setup_tns hold_wns hold_tns
+
+# PLACEMENT BEFORE THE REPAIR
+proc placement_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+set report [open $block_dir/5_3_eco.rpt w]
+puts $report [timing_line "before the ECO" $before]
+
+if {$setup_wns >= 0 && $hold_wns >= 0} {
+  puts $report "no violation, the routed database is kept"
+  close $report
+  write_db $block_dir/5_3_eco.odb
+  exit
+}
+
+# REPAIR
+# Setup first, on the worst fifth of its endpoints as at the earlier stages,
+# then hold with the tree stage's margin, both on extracted parasitics.
+set original [placement_state]
+global_route -start_incremental
+if {$setup_wns < 0} {
+  repair_timing -setup -repair_tns 20
+}
+repair_timing -hold -hold_margin $clock_hold_margin_ps
+
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized, so that only those move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] &&
+      [lindex [dict get $original $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ROUTES OF THE CHANGED NETS
+# Each net on a new, resized or moved cell loses its detailed route, and
+# the incremental global route gives it new guides.
+set changed {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $original $name] && [dict get $original $name] eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+set removed_cells 0
+foreach name [dict keys $original] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts [format "eco: %d cells new, resized or moved, %d removed, %d nets rerouted" \
+  $changed_cells $removed_cells [dict size $changed]]
+
+detailed_route \
+  -output_drc $block_dir/5_3_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+set after [extracted_timing $block_dir/5_3_eco_after.spef]
+puts "eco: [timing_line {after the ECO, extracted} $after]"
+puts $report [format "%d cells new, resized or moved, %d removed, %d nets rerouted" \
+  $changed_cells $removed_cells [dict size $changed]]
+puts $report [timing_line "after the ECO" $after]
+puts $report "detailed route: $violations violations, [expr {[clock seconds] - $start_time}] s"
+close $report
+write_db $block_dir/5_3_eco.odb
+
+if {$violations} {
+  error "eco: $violations routing violations remain, see $block_dir/5_3_eco_drc.rpt"
+}
