@@ -1,6 +1,10 @@
 include = "signoff/salmon_pal.limits.toml"
 design = "design.json"
 
+# The block is about twice the planned size, so every tool gets three times
+# its usual time-out.
+patience = 3
+
 [files]
 synth = "build/salmon_pal/1_synth.v"
 odb = "build/salmon_pal/6_final.odb"
