@@ -11,9 +11,11 @@ set vt_plan {LVT RVT}
 
 # ABC's delay target at the slow corner, with no wires. It leaves the rest of
 # the 1000 ps period for wires, clock uncertainty, setup and the placement
-# margin: at 750 ps the netlist had 101 ps of setup slack in a wireless
-# timing run, as the first placement that met timing had (109 ps).
-set synth_target_ps 750
+# margin. In a timing run without wires the netlist had 194 ps of setup
+# slack at 650 ps and 101 ps at 750 ps, with the same 88,108 cells: the
+# lower target only moves more cells to LVT (33% against 24%). The first
+# placement that met timing had 109 ps there.
+set synth_target_ps 650
 
 # SCAN
 set scan_enable_port scan_en
