@@ -63,12 +63,13 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
 }
 
 # REPAIR
-# Setup first, on the worst fifth of its endpoints as at the earlier stages,
-# then hold with the tree stage's margin, both on extracted parasitics.
+# Setup first, on the worst fifth of its endpoints as at the earlier stages
+# and for at most 3,000 moves, so that the stage ends in bounded time; then
+# hold with the tree stage's margin. Both read the extracted parasitics.
 set original [placement_state]
 global_route -start_incremental
 if {$setup_wns < 0} {
-  repair_timing -setup -repair_tns 20
+  repair_timing -setup -repair_tns 20 -max_iterations 3000
 }
 repair_timing -hold -hold_margin $clock_hold_margin_ps
 
