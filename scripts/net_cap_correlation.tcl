@@ -30,7 +30,25 @@ if {[catch {
     read_liberty $lib
   }
   read_db $odb
-  source $tech_rc_script
+
+  # The set-up names its RC script relative to the flow's run folder, and the
+  # generator always writes it beside the set-up. With FAULT=1 every layer's
+  # capacitance reads 25% high.
+  set channel [open [file join [file dirname $setup] [file tail $tech_rc_script]] r]
+  set rc_text [read $channel]
+  close $channel
+  if {[info exists ::env(FAULT)] && $::env(FAULT)} {
+    set scaled {}
+    foreach line [split $rc_text \n] {
+      if {[regexp {^(.* -capacitance )(\S+)(.*)$} $line -> head value tail]} {
+        set line "$head[expr {1.25 * $value}]$tail"
+      }
+      lappend scaled $line
+    }
+    set rc_text [join $scaled \n]
+    puts "fault: layer capacitance 25% high"
+  }
+  eval $rc_text
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
 
@@ -64,6 +82,10 @@ if {[catch {
     error "no routed net over $min_length_um um in $odb"
   }
 
+  # The SPEF is read first, since read_spef keeps the estimate of a net that
+  # it does not list, while each estimate replaces the parasitics of every net.
+  read_spef $spef
+  set extracted [wire_caps]
   if {![grt::have_routes]} {
     error "$odb holds no global routes"
   }
@@ -71,8 +93,6 @@ if {[catch {
   set global_route [wire_caps]
   estimate_parasitics -placement
   set placement [wire_caps]
-  read_spef $spef
-  set extracted [wire_caps]
 } message]} {
   puts "FAIL net capacitance correlation: $message"
   exit 1
@@ -81,9 +101,9 @@ if {[catch {
 # FIGURES
 set figures {}
 dict for {name layer} $routed {
-  set reference [dict get $extracted $name]
+  set reference [expr {[dict exists $extracted $name] ? [dict get $extracted $name] : 0}]
   if {$reference <= 0} {
-    puts "FAIL net capacitance correlation: $name has no extracted capacitance"
+    puts "FAIL net capacitance correlation: $name has no extracted capacitance in $spef"
     exit 1
   }
   foreach {estimate caps} [list global_route $global_route placement $placement] {
@@ -108,6 +128,7 @@ proc summary {errors tolerance} {
   return [list [llength $errors] [expr {double($within) / [llength $errors]}] [expr {$sum / [llength $errors]}] $median]
 }
 
+# REPORT
 set report [open $report_file w]
 puts $report "estimate      layer   nets  within 10%   mean error  median error"
 foreach estimate {global_route placement} {
@@ -120,8 +141,22 @@ foreach estimate {global_route placement} {
 close $report
 puts [exec cat $report_file]
 
+# VERDICT
+# The global route estimate is judged over all nets and on each layer.
 lassign [summary [dict get $figures global_route,all] $tolerance] count share
-set verdict [expr {$share >= $required_share ? "PASS" : "FAIL"}]
-puts [format "%s net capacitance correlation: %.1f%% of %d routed nets over %.0f um within %.0f%% of extracted (required %.0f%%)" \
-  $verdict [expr {100 * $share}] $count $min_length_um [expr {100 * $tolerance}] [expr {100 * $required_share}]]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+set worst_layer ""
+set failed [expr {$share < $required_share}]
+foreach layer [lsort -unique [dict values $routed]] {
+  lassign [summary [dict get $figures global_route,$layer] $tolerance] layer_count layer_share
+  if {$worst_layer eq "" || $layer_share < $worst_share} {
+    lassign [list $layer $layer_count $layer_share] worst_layer worst_count worst_share
+  }
+  if {$layer_share < $required_share} {
+    set failed 1
+  }
+}
+set verdict [expr {$failed ? "FAIL" : "PASS"}]
+puts [format "%s net capacitance correlation: %.1f%% of %d routed nets over %.0f um within %.0f%% of extracted, worst layer %s %.1f%% of %d (required %.0f%% overall and on each layer)" \
+  $verdict [expr {100 * $share}] $count $min_length_um [expr {100 * $tolerance}] \
+  $worst_layer [expr {100 * $worst_share}] $worst_count [expr {100 * $required_share}]]
+exit [expr {$failed ? 1 : 0}]

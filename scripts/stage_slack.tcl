@@ -49,6 +49,21 @@ if {[catch {
     }
   }
 
+  # A net that the SPEF does not list would time with no wire at all.
+  if {$stage eq "routed"} {
+    set missing 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+      set timed_net [sta::find_net [$net getName]]
+      if {$timed_net eq "NULL" || [$timed_net wire_capacitance [sta::cmd_scene] max] <= 0} {
+        incr missing
+      }
+    }
+    if {$missing} {
+      error "$missing routed nets have no extracted parasitics in $::env(SPEF)"
+    }
+  }
+
   set slacks {}
   foreach pin [sta::endpoints] {
     set slack [get_property $pin slack_max]
