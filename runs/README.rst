@@ -101,10 +101,76 @@ A record of each run that decided something follows the table.
      - 0
      - not reached
      - 
+   * - run1 (rehearsal)
+     - run1's tree database with the route scripts of ccee37f and 14d4b23
+     - 8
+     - global route, setup repaired; detailed route stopped
+     - -60.8
+     - 
+     - -55.1, not repaired
+     - 0
+     - not reached
+     - detailed routing ran out of memory at 80% of its first pass (29 GB) beside a second router
+   * - syn_abc
+     - ccee37f RTL, ABC script variants
+     - 8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 85,591 to 156,910 cells; see syn_abc.rst
+   * - run3
+     - d83c0a1 (750 ps target)
+     - 8
+     - placement
+     - -167.5
+     - -1.37
+     - 
+     - 
+     - 
+     - 88,108 cells, 55% of the core after repair
+   * - run3
+     - as above
+     - 8
+     - clock tree, repaired
+     - -154.4
+     - -1.97
+     - +10.8 SS, +9.2 FF
+     - 
+     - 
+     - 10,818 hold buffers; stopped for run4
+   * - run4
+     - 27f4361 (650 ps target)
+     - 8
+     - placement
+     - -29.7
+     - -0.08
+     - 
+     - 
+     - 
+     - 88,108 cells, 54% of the core after repair
+   * - run4
+     - d7ce9dd
+     - 8
+     - clock tree, repaired
+     - -52.0
+     - -0.39
+     - +15.3 SS, +6.6 FF
+     - 
+     - 
+     - 9,691 hold buffers, port registers within 16.1 ps
 
 Records
 -------
 
 * ``pl8.rst``: the first placement at COLUMNS 8 misses by 100 ps.
 * ``run1.rst``: placement meets timing at SS once SLVT joins the Vt plan.
+* ``tree_macros.rst``: SRAM clock pins on buffers of their own, and port
+  register leaf sizing.
+* ``syn_abc.rst``: ABC's ``&nf`` mapper against a delay target takes the
+  present RTL from 129,274 to 88,108 cells.
+* ``run3.rst``: the 750 ps netlist misses the placement bar by 117 ps.
+* ``run4.rst``: the 650 ps netlist, placed, routed and signed off.
 

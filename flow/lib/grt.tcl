@@ -19,12 +19,18 @@ set_dont_use $tech_dont_use
 # the power mesh.
 set signal_layers $tech_min_routing_layer-$tech_max_routing_layer
 set_routing_layers -signal $signal_layers -clock $clock_routing_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+
+# M2 and M3 keep a quarter of their tracks for pin access. Over the macros,
+# which block M1 to M4, M6 is the only horizontal layer, and every
+# east-west net across the macro columns takes it: M4 to M7 keep 15%. At
+# 0.25 on every layer the router was still removing overflow after 16 of
+# its 30 rounds and 40 minutes on run4's tree database.
+set_global_routing_layer_adjustment $tech_min_routing_layer-M3 0.25
+set_global_routing_layer_adjustment M4-$tech_max_routing_layer 0.15
 
 # GLOBAL ROUTE
 set congestion_report $block_dir/5_1_grt_congestion.rpt
 file delete $congestion_report
-pin_access
 global_route -congestion_report_file $congestion_report -congestion_iterations 30 -allow_congestion -verbose
 
 # The congestion report lists one entry for each overflowed edge range.
@@ -44,23 +50,18 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
+check_placement
 
-# As at the tree stage, setup is repaired on the worst fifth of the
-# endpoints, since a full pass over every endpoint did not end in reasonable
-# time on the full-size block.
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 20
+# Setup is not repaired here: on the full-size block the pass took 25
+# minutes for 60 ps. It is repaired on the extracted routed database by the
+# ECO stage.
 
 # Hold was repaired at the tree stage and is not repaired here. A hold pass
 # on routed estimates showed no progress in 26 minutes on the full-size
-# block, and one on placement estimates after the setup repair crashed the
-# incremental global route that follows it (signal 11 in the router's
-# dirty-net callback). What the setup repair takes from hold is mended on
-# the routed database by the ECO stage.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-check_placement
+# block, and one on placement estimates crashed the incremental global
+# route that followed it (signal 11 in the router's dirty-net callback).
+# What routing takes from hold is mended on the routed database by the ECO
+# stage.
 
 # ANTENNAS
 # ASAP7's technology LEF has no antenna rules, so this only runs on a kit with them.
