@@ -131,8 +131,11 @@ eco: $(BLOCK_DIR)/5_3_eco.odb
 ECO_INPUTS = $(BLOCK_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/common.tcl flow/$(BLOCK)/clock.tcl \
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
 
+ECO_REPAIR ?= 1
+export ECO_REPAIR
+
 $(STAMPS)/eco: $(BLOCK_DIR)/5_route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),openroad -version)
+	$(call stamp,$(ECO_INPUTS),openroad -version; echo eco_repair $(ECO_REPAIR))
 
 $(BLOCK_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)

@@ -55,8 +55,12 @@ proc placement_state {} {
 set report [open $block_dir/5_3_eco.rpt w]
 puts $report [timing_line "before the ECO" $before]
 
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-  puts $report "no violation, the routed database is kept"
+# ECO_REPAIR=0 keeps the routed database as it is, for a pass that must
+# reach sign-off before the repair's detailed route would end. Its misses
+# then stand in the sign-off run.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {!$repair || ($setup_wns >= 0 && $hold_wns >= 0)} {
+  puts $report [expr {$repair ? "no violation, the routed database is kept" : "repair left out (ECO_REPAIR=0), the routed database is kept"}]
   close $report
   write_db $block_dir/5_3_eco.odb
   exit
