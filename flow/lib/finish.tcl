@@ -123,8 +123,25 @@ exec klayout -zz \
 puts "finish: [expr {[clock seconds] - $start_time}] s to the GDS"
 
 # LIBERTY VIEWS
+# The three corner sessions run side by side, each with its own log, and
+# the stage fails if any of them does.
+set sessions {}
 foreach corner {SS TT FF} {
   set ::env(FINISH_CORNER) $corner
-  exec openroad -threads $::env(THREADS) -exit flow/lib/finish.tcl >@ stdout 2>@ stderr
+  set log $block_dir/logs/6_finish_$corner.log
+  file mkdir [file dirname $log]
+  lappend sessions $corner [open "|openroad -threads 2 -exit flow/lib/finish.tcl >& $log" w] $log
 }
 unset ::env(FINISH_CORNER)
+set failed {}
+foreach {corner channel log} $sessions {
+  if {[catch {close $channel} message]} {
+    lappend failed "$corner ($log)"
+  } elseif {![file exists $block_dir/${top}_$corner.lib]} {
+    lappend failed "$corner wrote no view ($log)"
+  }
+}
+if {[llength $failed]} {
+  error "finish: Liberty views failed: [join $failed {, }]"
+}
+puts "finish: Liberty views for SS, TT and FF"
