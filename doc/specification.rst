@@ -920,3 +920,14 @@ bypassed, and one clock on both pins times every path between the two trees
 on one waveform, the lockup latch included. The func exceptions are the
 reset and crossing bounds given above, each with its reason in the
 constraints.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ea79067: the files under ``rtl/`` and
+``macros/`` and the file list in ``design.json``, as the first routed block
+and its whole sign-off run were built from them. A later change to any of
+them needs a reason from a report, a review or a failing test, named in its
+commit and in the run records. The first routed block's timing report
+already gives one candidate: the look-ahead compare of the 8x8 palette
+cluster is the worst setup path at every stage.

@@ -1,9 +1,8 @@
 run3: the first full pass of the &nf netlist
 =============================================
 
-Source: commit d83c0a1 in the project checkout, ``make place THREADS=8``
-(started at 7ef76c7, whose flow files are the same) and then
-``make cts THREADS=8``. The RTL is that of a7166e5 (unchanged
+Source: the project checkout, ``make place THREADS=8`` at 5ea8f75 and
+then ``make cts THREADS=8`` at d83c0a1, whose stage inputs are the same. The RTL is that of a7166e5 (unchanged
 since ea79067). Synthesis maps with ``&nf`` against 750 ps (see
 ``syn_abc.rst``).
 

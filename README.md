@@ -21,32 +21,30 @@ not yet measured.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, placed, ideal clock | WNS of -50 ps or better before the tree | -5.5 ps (TNS -0.05 ns) with the flow's 40 ps placement margin added to the 30 ps uncertainty | run1, 47fb0ce |
-| core_clk after the clock tree, placement estimate | 0 ps | setup -52.7 ps at SS; hold +14.9 ps at SS, +5.9 ps at FF | run1 tree stage, 47fb0ce with the tree script of 79e9792 |
+| core_clk at SS, placed, ideal clock | WNS of -50 ps or better before the tree | -29.7 ps (TNS -0.08 ns) with the flow's 40 ps placement margin added to the 30 ps uncertainty | run4 placement, 27f4361 |
+| core_clk after the clock tree, placement estimate | 0 ps | setup -52.0 ps (TNS -0.39 ns) at SS with the 15 ps tree margin; hold +15.3 ps at SS, +6.6 ps at FF | run4 tree stage, d7ce9dd; missed |
 | core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | not yet measured | open |
-| port registers against the mean clock arrival | within 30 ps | 31.5 ps | run1 tree stage; missed |
+| port registers against the mean clock arrival | within 30 ps | core_clk -16.1 to +14.4 ps at SS, -11.2 to +11.8 ps at FF; reg_clk within 2.2 ps | run4 tree stage, d7ce9dd |
 | first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | `signoff --only design,bench` at cfbdfea |
 | throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | the same bench run, workload |
-| scan | 16 chains balanced within 10% | 16 chains of 590 to 592 flops (0.3%) | run1 placement, 47fb0ce |
-| outline and starting utilization | 2:1, 52% | 284.04 x 142.02 um die, 52.0% | run1 floorplan, 47fb0ce |
-| SLVT share | at most 28% of cells | 10.1% (8,647 of 85,591) in run1; 0% at the present RTL, whose Vt plan leaves SLVT out | run1 synthesis, 47fb0ce; CI synthesis, a7166e5 |
-| cells | about 50,000 | 85,591 (79,726 without buffers and ties) at COLUMNS 8 in run1; 129,274 (122,425) at the present RTL | run1 synthesis, 47fb0ce; CI synthesis, a7166e5; missed, see below |
+| scan | 16 chains balanced within 10% | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 6 behind a lockup latch | run4 placement, 27f4361 |
+| outline and starting utilization | 2:1, 52% | 289.44 x 144.72 um die, 52.0% | run4 floorplan, 27f4361 |
+| SLVT share | at most 28% of cells | 0%: the Vt plan leaves SLVT out | run4 synthesis, 27f4361 |
+| cells | about 50,000 | 88,108 (81,833 without buffers and ties) at COLUMNS 8 | run4 synthesis, 27f4361; missed, see below |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
 | static IR drop | 3% per rail | not yet measured | open |
 | net capacitance correlation | within 10% for 90% of routed nets over 30 um | not yet measured | open |
 | pre-route slack correlation | no more optimistic than routed, within 50 ps | not yet measured | open |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | `signoff --only mutants` at 474dbce, listed in `tb/pending` |
-| coverage | 90% of lines and branches | 99.75% of lines, 99.20% of branches | `signoff --only coverage` at 474dbce |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | `signoff --only mutants` at 474dbce, listed in `signoff/pending` |
+| coverage | 90% of lines and branches | 99.75% of lines, 99.20% of branches | `signoff --only coverage` at 5ea8f75 (the frozen RTL), and in CI |
 
 The cell target is missed. At the smallest compare width the requirements
-accept (`COLUMNS` = 8) the RTL of run1 mapped to 85,591 cells. The three
-palette clusters carry 54 SAD comparators each, and on ASAP7 a SAD against
-a limit takes a few hundred cells. The later RTL adds register stages on
-the long paths of run1's first placement, and ABC's delay mapping of it
-gives 129,274 cells. With SLVT available it put 36% of the cells on SLVT,
-so the present Vt plan leaves SLVT out. The present RTL has not been
-placed, so run1 is the only placement evidence. No function was cut to
-reach the size.
+accept (`COLUMNS` = 8) the RTL maps to 88,108 cells. The three palette
+clusters carry 54 SAD comparators each, and on ASAP7 a SAD against a limit
+takes a few hundred cells. ABC's older `map` command gave 85,591 to 129,274
+cells on nearly equal RTL; its `&nf` mapper against a 650 ps target gives
+88,108 and holds the count between targets of 650 and 900 ps (see
+`runs/syn_abc.rst`). No function was cut to reach the size.
 
 ## Using it
 
@@ -59,12 +57,24 @@ library only.
 |---|---|
 | `make test` | the test command that CI runs: bench, mutants, the flow through legalized global placement with its checks, the early sign-off check and the floorplan check |
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
-| `make finish` | clock tree, routing, fill, final database, GDS and hand-off views |
+| `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
+| `make eco` | the ECO on the routed database: setup and hold repair on extracted parasitics (`ECO_REPAIR=0` keeps the routed database) |
+| `make finish` | fill, final database, netlist, SPEF, SDC, LEF, Liberty at SS, TT and FF, and the GDS streamed with the platform's KLayout technology and layer map |
 | `make signoff` | the whole `signoff run` and the project's own checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `signoff run signoff/salmon_pal.toml --only lock,design,bench` runs the
 testbench alone in about two minutes.
+
+Each stage saves its database and runs again only when the content of its
+inputs changes. A stage's time on 15 cores is in its run record.
+
+## RTL freeze
+
+The RTL is frozen at commit ea79067 (the files under `rtl/` and `macros/`
+and the file list in `design.json`), as the specification's section on the
+RTL freeze states. A later change needs a reason from a report, a review or
+a failing test.
 
 ## Layout of the repository
 
@@ -72,7 +82,7 @@ testbench alone in about two minutes.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural models of the four SRAM types |
-| `tb/` | the top-level testbench and its list of misses |
+| `tb/` | the top-level testbench |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | generated test vectors |
 | `constraints/` | SDC by mode, `func` and `shift` |
