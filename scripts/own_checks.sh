@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
 # A run with --fault gives every check a bad input, and passes only if every
-# check then reports FAIL.
+# check then reports FAIL with its fault in effect.
 mode=clean
 case "${1:-}" in
   "") ;;
@@ -50,6 +50,9 @@ run_check() {
   elif [ "$status" -eq 0 ] && [ "${line%% *}" = FAIL ]; then
     line="$line (exit status 0)"
   fi
+  if [ "$mode" = fault ] && ! grep -q '^fault: ' "$log"; then
+    line="$line (fault not applied)"
+  fi
   echo "$line" | tee -a "$results"
   echo "  $key: $((SECONDS - start)) s, log $log"
 }
@@ -72,8 +75,9 @@ run_check reset_x_check "reset X check" WORK_DIR="$work/reset_x_check" \
 checks=$(wc -l < "$results")
 failed=$(grep -c '^FAIL ' "$results")
 if [ "$mode" = fault ]; then
-  echo "fault run: $failed of $checks checks report FAIL, see $results"
-  [ "$failed" -eq "$checks" ]
+  applied=$(grep '^FAIL ' "$results" | grep -vc '(fault not applied)$')
+  echo "fault run: $applied of $checks checks report FAIL with their fault applied, see $results"
+  [ "$applied" -eq "$checks" ]
 else
   echo "own checks: $((checks - failed)) of $checks pass, see $results"
   [ "$failed" -eq 0 ]

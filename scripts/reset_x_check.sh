@@ -42,6 +42,7 @@ for file in $files; do
   if [ "$mode" = fault ] && [ "$file" = rtl/clock_gate.sv ]; then
     sed 's/assign open = enable | ~rst_n;/assign open = enable;/' "$file" > "$work/clock_gate.sv"
     grep -q 'assign open = enable;' "$work/clock_gate.sv" || fail "cannot patch the gate of $file"
+    echo "fault: the clock gate loses its reset term"
     sources+=("$work/clock_gate.sv")
   else
     sources+=("$file")

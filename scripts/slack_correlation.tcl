@@ -89,7 +89,7 @@ foreach stage {place cts global_route} {
     [expr {[llength $notes] ? [join $notes ", "] : "ok"}]]
 }
 if {$routed_margin != 0} {
-  lappend lines "routed figures carry a $routed_margin ps fault margin"
+  lappend lines "fault: routed figures carry $routed_margin ps of extra uncertainty"
 }
 set channel [open $report_file w]
 puts $channel [join $lines \n]
