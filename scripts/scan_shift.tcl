@@ -29,7 +29,9 @@ if {[catch {
   set lengths {}
   set lines [lrange [split [string trim [read_file $chain_file]] "\n"] 1 end]
   foreach line $lines {
-    lassign [regexp -all -inline {\S+} $line] chain position name master
+    if {![regexp {^(\d+) (\d+) (\S+) (\S+) (\S+)$} $line -> chain position name master clock]} {
+      error "unparsed line in $chain_file: $line"
+    }
     if {![string match DLL* $master]} {
       dict incr lengths $chain
     }

@@ -69,11 +69,10 @@ module scan_shift_tb;
   // SHIFT
   // The input changes on the falling edge, and the output is sampled there,
   // after the rising edge at which the chain last moved. Each chain gets
-  // random runs of 2 to 17 equal bits, since a fresh random bit every cycle
-  // toggles half the flops and their logic cones and made the run take
-  // 14 minutes on the full-size netlist. Every run edge still shows a chain
-  // one flop too long or too short, and the flop count's parity shows in
-  // every bit.
+  // random runs of 2 to 17 equal bits, because a fresh random bit each cycle
+  // toggles half the flops and their logic cones, which took 14 minutes on
+  // the full-size netlist. A chain one flop too long or too short still
+  // shows at every run edge, and an odd flop count inverts every bit.
   int unsigned seed = 32'h5a17_c3e9;
   int errors [CHAINS];
   int checked [CHAINS];
@@ -115,14 +114,17 @@ module scan_shift_tb;
       int failed;
       int wrong;
       int fewest;
+      int shortest;
       string broken;
       failed = 0;
       wrong = 0;
       fewest = cycles;
+      shortest = longest;
       broken = "";
       for (int chain = 0; chain < CHAINS; chain++) begin
         $display("chain %0d: length %0d, %0d bits checked, %0d wrong", chain, lengths[chain], checked[chain], errors[chain]);
         fewest = checked[chain] < fewest ? checked[chain] : fewest;
+        shortest = lengths[chain] < shortest ? lengths[chain] : shortest;
         wrong += errors[chain];
         if (errors[chain] != 0 || checked[chain] == 0) begin
           failed++;
@@ -132,7 +134,8 @@ module scan_shift_tb;
       if (failed) begin
         $display("FAIL scan shift: %0d of %0d chains broken (chain%s), %0d bits wrong", failed, CHAINS, broken, wrong);
       end else begin
-        $display("PASS scan shift: %0d chains, %0d shift cycles, at least %0d bits out of each chain, none wrong", CHAINS, cycles, fewest);
+        $display("PASS scan shift: %0d chains of %0d to %0d flops, %0d shift cycles, at least %0d bits out of each chain, none wrong",
+                 CHAINS, shortest, longest, cycles, fewest);
       end
     end
     $finish;
