@@ -34,7 +34,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gplace place cts grt route eco finish ci-flow cases test tech FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco finish signoff ci-flow cases test tech FORCE
 
 all: place
 
