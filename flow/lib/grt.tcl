@@ -60,12 +60,18 @@ proc overflow_count {report} {
 }
 
 # REPAIR WITH ROUTED ESTIMATES
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-check_placement
+# Only on a clean global route: on run4's congested one (1,435 overflowed
+# edges) the incremental reroute after repair_design's 157 buffers had not
+# ended after 20 minutes. Slew and capacitance misses are then left to the
+# ECO stage and sign-off.
+if {![overflow_count $congestion_report]} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  check_placement
+}
 
 # Setup is not repaired here: on the full-size block the pass took 25
 # minutes for 60 ps. It is repaired on the extracted routed database by the
