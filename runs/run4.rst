@@ -33,3 +33,59 @@ margin::
 This meets the -50 ps bar. The congestion estimate after placement (three
 rounds only) left 5,056 overflowed edges, mostly on M4 and M6, and
 996,871 um of wire.
+
+Clock tree
+----------
+
+The tree stage took 1,460 s: 543 BUFx8 and 103 BUFx12f LVT buffers, and
+9,691 hold buffers (+3.2% area)::
+
+   core_clk SS  registers 10383  insertion min 255.1 mean 317.5 max 401.8 ps  skew 146.8 ps
+   core_clk SS  port registers 344  from the mean -16.1 to +14.4 ps
+   core_clk FF  port registers 344  from the mean -11.2 to +11.8 ps
+   reg_clk  SS  registers 89  insertion mean 81.0 ps  skew 4.3 ps
+   macro clock arrival at SS 289.1 to 394.9 ps, worst macro clock slew 64.2 ps
+   tree      SS  setup WNS -144.1 TNS -2094.7  hold WNS -104.4 TNS -29300.0 ps
+   tree      FF  setup WNS  225.2 TNS     0.0  hold WNS -137.3 TNS -54342.2 ps
+   repaired  SS  setup WNS  -52.0 TNS  -393.1  hold WNS   15.3 TNS     0.0 ps
+   repaired  FF  setup WNS  223.2 TNS     0.0  hold WNS    6.6 TNS     0.0 ps
+
+The setup figures carry the 15 ps tree margin. The port registers meet the
+30 ps spread limit.
+
+Global routing
+--------------
+
+Three attempts, each stopped or changed for a cause read in its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt (grt.tcl)
+     - settings
+     - outcome
+   * - 14d4b23
+     - pin access pass, 0.25 on every layer, 30 rounds, tree rules on the
+       clock nets
+     - 25 minutes of pin access, then still removing overflow after 16
+       rounds (40 minutes); stopped
+   * - 3565a44
+     - no pin access pass, 0.25 on M2 and M3 and 0.15 on M4 to M7
+     - after 29 rounds (about 50 minutes) the router dropped a clock net's
+       rule and began 30 rounds more; stopped
+   * - b99ded1
+     - clock nets on the default rule (29 nets), ten rounds
+     - 7 minutes 39 s, 1,435 overflowed edges: M2 178, M3 9, M4 558,
+       M5 13, M6 664, M7 13; the incremental reroute after repair_design
+       had not ended after 20 minutes; stopped
+
+The overflowed edges lie almost all in one place: x 180 to 200 um,
+y 20 to 120 um (710 of 737 reported ranges), the narrow channel and notch
+beside the second macro column from the west, which the placer filled with
+logic (see ``run4_place.png``). Over the macros only M6 runs horizontally,
+so the nets between the west field and the east macros crowd there. The
+cure for the next pass is a soft placement blockage over that channel and
+notch, or macro columns without a notch.
+
+The fourth attempt leaves out repair_design on a congested route and goes
+on to detailed routing with the overflow.

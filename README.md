@@ -8,7 +8,7 @@ Hadamard cost, and sends east either the palette decision with palettes and
 indices or the residuals of the cheaper domain. It is one flat level,
 `salmon_pal`, on ASAP7 at 1.0 GHz, with 11 SRAM macros.
 
-![Placed salmon_pal, run1](runs/run1_place.png)
+![Placed salmon_pal, run4](runs/run4_place.png)
 
 The block is **not signed off**. The RTL, testbench, constraints and flow
 through placement are in place, and placement meets timing at SS. The
