@@ -87,5 +87,15 @@ so the nets between the west field and the east macros crowd there. The
 cure for the next pass is a soft placement blockage over that channel and
 notch, or macro columns without a notch.
 
-The fourth attempt leaves out repair_design on a congested route and goes
-on to detailed routing with the overflow.
+The fourth attempt (16e7d5d) leaves out repair_design on a congested route
+and goes on to detailed routing with the overflow. Its global route took
+786 s and ended with 1,435 overflowed edges in 737 reported ranges, the
+same as the third; on routed estimates without repair::
+
+   global route: overflow 737, setup WNS -386.1 ps, hold WNS -200.3 ps
+
+The congestion map (``run4_grt_congestion.png``, drawn by the stage) shows
+the hot spots at the gaps between the macros of the middle columns and at
+the notch of the third column, where the east-west nets pass and the
+placer put logic as well. The setup and hold figures come with routes that
+detour around that overflow, and hold was last repaired at the tree stage.
