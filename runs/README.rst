@@ -161,6 +161,16 @@ A record of each run that decided something follows the table.
      - 
      - 
      - 9,691 hold buffers, port registers within 16.1 ps
+   * - run4
+     - 16e7d5d
+     - 8
+     - global route
+     - -386.1, not repaired
+     - 
+     - -200.3, not repaired
+     - 1,435 edges (737 ranges)
+     - 
+     - clock nets on the default rule, ten rounds; three earlier attempts stopped, see run4.rst
 
 Records
 -------
@@ -172,5 +182,6 @@ Records
 * ``syn_abc.rst``: ABC's ``&nf`` mapper against a delay target takes the
   present RTL from 129,274 to 88,108 cells.
 * ``run3.rst``: the 750 ps netlist misses the placement bar by 117 ps.
-* ``run4.rst``: the 650 ps netlist, placed, routed and signed off.
+* ``run4.rst``: the 650 ps netlist through placement, the clock tree and
+  global routing.
 

@@ -10,12 +10,14 @@ indices or the residuals of the cheaper domain. It is one flat level,
 
 ![Placed salmon_pal, run4](runs/run4_place.png)
 
-The block is **not signed off**. The RTL, testbench, constraints and flow
-through placement are in place, and placement meets timing at SS. The
-clock tree is built and global routing ends with no overflow; detailed
-routing, the final database and the first whole sign-off run are still
-open, so routed timing, IR drop, DRC, LVS and the correlation targets are
-not yet measured.
+The block is **not signed off**. The RTL (frozen at ea79067), testbench,
+constraints and flow are in place. The 650 ps netlist of run4 meets the
+placement bar at SS, and its clock tree meets the port register spread;
+after the tree, setup misses by 52 ps at SS. Global routing ends with 1,435
+overflowed edges at the gaps between the macro columns, so detailed
+routing, the final database, the GDS and the whole sign-off run have not
+been reached, and routed timing, IR drop, DRC, LVS and the correlation
+targets are not yet measured.
 
 ## Targets
 
@@ -23,7 +25,8 @@ not yet measured.
 |---|---|---|---|
 | core_clk at SS, placed, ideal clock | WNS of -50 ps or better before the tree | -29.7 ps (TNS -0.08 ns) with the flow's 40 ps placement margin added to the 30 ps uncertainty | run4 placement, 27f4361 |
 | core_clk after the clock tree, placement estimate | 0 ps | setup -52.0 ps (TNS -0.39 ns) at SS with the 15 ps tree margin; hold +15.3 ps at SS, +6.6 ps at FF | run4 tree stage, d7ce9dd; missed |
-| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | not yet measured | open |
+| global routing | no overflow | 1,435 overflowed edges (M4 558, M6 664, M2 178), at the gaps between the macro columns | run4 global route, 16e7d5d; missed |
+| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | not yet measured; on global-route estimates without repair, setup -386.1 ps and hold -200.3 ps | open |
 | port registers against the mean clock arrival | within 30 ps | core_clk -16.1 to +14.4 ps at SS, -11.2 to +11.8 ps at FF; reg_clk within 2.2 ps | run4 tree stage, d7ce9dd |
 | first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | `signoff --only design,bench` at cfbdfea |
 | throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | the same bench run, workload |
