@@ -99,3 +99,24 @@ the hot spots at the gaps between the macros of the middle columns and at
 the notch of the third column, where the east-west nets pass and the
 placer put logic as well. The setup and hold figures come with routes that
 detour around that overflow, and hold was last repaired at the tree stage.
+
+Own checks on the tree database
+-------------------------------
+
+With no routed database yet, the checks that need none ran on
+``4_cts.odb`` and on a netlist written from it (``write_verilog`` without
+fill and taps), each once as is and once with ``FAULT=1``, the check's own
+bad input::
+
+   PASS scan balance: 16 chains of 654 to 655 flops, spread 0.2% (limit 10%), 10467 of 10467 scan flops chained
+   FAIL scan balance: 16 chains of 575 to 655 flops, spread 13.9% (limit 10%), 10387 of 10467 scan flops chained, ... 80 of 10467 scan flops on no chain
+   PASS SLVT share: 0 of 104583 cells, 0.0% (limit 28%)
+   FAIL SLVT share: 31375 of 104583 cells, 30.0% (limit 28%)
+   PASS scan shift: 16 chains of 654 to 655 flops, 911 shift cycles, at least 256 bits out of each chain, none wrong
+   FAIL scan shift: 1 of 16 chains broken (chain 7), 120 bits wrong
+   PASS reset X check: 0 errors, 0 unknown state items, 35 reset cycles, 67 east words
+   FAIL reset X check: an RTL assertion failed after reset
+
+The scan shift simulation runs on the tree stage's netlist, not the final
+one, with an ideal clock. The net capacitance and slack correlation checks
+need the extracted routed database and have not run on this block.
