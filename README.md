@@ -30,9 +30,10 @@ targets are not yet measured.
 | port registers against the mean clock arrival | within 30 ps | core_clk -16.1 to +14.4 ps at SS, -11.2 to +11.8 ps at FF; reg_clk within 2.2 ps | run4 tree stage, d7ce9dd |
 | first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | `signoff --only design,bench` at cfbdfea |
 | throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | the same bench run, workload |
-| scan | 16 chains balanced within 10% | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 6 behind a lockup latch | run4 placement, 27f4361 |
+| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 6 behind a lockup latch; the shift simulation passes on the tree stage's netlist (911 shift cycles), not yet on the final one | run4 placement and tree stage, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
 | outline and starting utilization | 2:1, 52% | 289.44 x 144.72 um die, 52.0% | run4 floorplan, 27f4361 |
-| SLVT share | at most 28% of cells | 0%: the Vt plan leaves SLVT out | run4 synthesis, 27f4361 |
+| SLVT share | at most 28% of cells | 0 of 104,583 cells: the Vt plan leaves SLVT out | run4 tree stage, `scripts/slvt_share.tcl` |
+| no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 0 unknown items | `scripts/reset_x_check.sh` at 77e2edd, the frozen RTL |
 | cells | about 50,000 | 88,108 (81,833 without buffers and ties) at COLUMNS 8 | run4 synthesis, 27f4361; missed, see below |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
 | static IR drop | 3% per rail | not yet measured | open |
