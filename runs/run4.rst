@@ -120,3 +120,25 @@ bad input::
 The scan shift simulation runs on the tree stage's netlist, not the final
 one, with an ideal clock. The net capacitance and slack correlation checks
 need the extracted routed database and have not run on this block.
+
+What is weak
+------------
+
+* Global routing overflows at the gaps between the macros of the middle
+  columns and at the notch of the third column (1,435 edges). The
+  floorplan leaves those gaps open to the placer; a soft placement
+  blockage over each gap and notch, or columns without them, is the change
+  for the next pass.
+* Setup after the tree misses by 52 ps at SS. The worst path is the 8x8
+  cluster's look-ahead compare: three long nets on a 20-cell path. SLVT in
+  the repair libraries (its share is capped at 28%, and run1 met placement
+  with 10%) or duplicated pixel registers beside each group of SAD units
+  would shorten it; the second is an RTL change and needs the freeze's
+  reason, which this record gives.
+* Hold reads -200.3 ps on global-route estimates without repair, after
+  +15.3 ps at the tree stage. It has not been repaired on routed
+  parasitics, since the ECO stage needs the routed database.
+* The technology set-up names its RC script by a path relative to the
+  checkout (``build/tech/rc.tcl``); a script run from elsewhere must be
+  given the set-up's folder. Changing the generator reruns every stage, so
+  it waits for the next pass.
