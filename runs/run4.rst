@@ -100,6 +100,14 @@ the notch of the third column, where the east-west nets pass and the
 placer put logic as well. The setup and hold figures come with routes that
 detour around that overflow, and hold was last repaired at the tree stage.
 
+Detailed routing
+----------------
+
+Detailed routing (``make route THREADS=12``, at most 30 repair rounds)
+started from that global route at 02:19 and was stopped with the session
+at 02:45, 70% through its first pass with 11,738 violations and about
+25 minutes of pin access behind it. No routed database exists yet.
+
 Own checks on the tree database
 -------------------------------
 
