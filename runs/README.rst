@@ -171,6 +171,16 @@ A record of each run that decided something follows the table.
      - 1,435 edges (737 ranges)
      - 
      - clock nets on the default rule, ten rounds; three earlier attempts stopped, see run4.rst
+   * - run4
+     - 16e7d5d
+     - 8
+     - detailed route, stopped 70% through the first pass
+     - 
+     - 
+     - 
+     - 1,435 edges
+     - 11,738 in the first pass
+     - 
 
 Records
 -------

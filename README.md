@@ -14,10 +14,11 @@ The block is **not signed off**. The RTL (frozen at ea79067), testbench,
 constraints and flow are in place. The 650 ps netlist of run4 meets the
 placement bar at SS, and its clock tree meets the port register spread;
 after the tree, setup misses by 52 ps at SS. Global routing ends with 1,435
-overflowed edges at the gaps between the macro columns, so detailed
-routing, the final database, the GDS and the whole sign-off run have not
-been reached, and routed timing, IR drop, DRC, LVS and the correlation
-targets are not yet measured.
+overflowed edges at the gaps between the macro columns. Detailed routing
+of that global route was stopped in its first pass, so the final database,
+the GDS and the whole sign-off run have not been reached, and routed
+timing, IR drop, DRC, LVS and the correlation targets are not yet
+measured.
 
 ## Targets
 
