@@ -60,7 +60,7 @@ library only.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: bench, mutants, the flow through legalized global placement with its checks, the early sign-off check and the floorplan check |
+| `make test` | the test command that CI runs: bench, coverage, mutants, the flow through legalized global placement with its checks, the early sign-off check and the floorplan check |
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
 | `make eco` | the ECO on the routed database: setup and hold repair on extracted parasitics (`ECO_REPAIR=0` keeps the routed database) |
