@@ -3,7 +3,6 @@ source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
 source flow/lib/common.tcl
 set block_dir $::env(BLOCK_DIR)
-set rcx_rules $tech_platform_dir/rcx_patterns.rules
 set start_time [clock seconds]
 
 # DATABASE AND VIEWS
@@ -22,11 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_routing_layers
 # reads the same parasitics.
 define_process_corner -ext_model_index 0 X
 proc extracted_timing {spef} {
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
+  read_extracted_parasitics $spef
   set figures {}
   foreach side {max min} {
     lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $side]] \

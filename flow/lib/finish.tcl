@@ -2,7 +2,6 @@ source $::env(TECH_SETUP)
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/common.tcl
 set block_dir $::env(BLOCK_DIR)
-set rcx_rules $tech_platform_dir/rcx_patterns.rules
 
 # LIBERTY VIEW OF ONE CORNER
 # Each timing view is written in a session of its own, because with several
@@ -54,13 +53,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $block_dir/6_final.v
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, read at both corners.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $block_dir/6_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $block_dir/6_final.spef
-}
+read_extracted_parasitics $block_dir/6_final.spef
 
 # FINAL TIMING
 set report [open $block_dir/6_final.rpt w]
