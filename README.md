@@ -40,7 +40,7 @@ measured.
 | static IR drop | 3% per rail | not yet measured | open |
 | net capacitance correlation | within 10% for 90% of routed nets over 30 um | not yet measured | open |
 | pre-route slack correlation | no more optimistic than routed, within 50 ps | not yet measured | open |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | `signoff --only mutants` at 474dbce, listed in `signoff/pending` |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | `make test` on a clean clone at 51ce699 (the frozen RTL), as at 474dbce; listed in `signoff/pending` |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.20% of branches | `signoff --only coverage` at 5ea8f75 (the frozen RTL), and in CI |
 
 The cell target is missed. At the smallest compare width the requirements
