@@ -118,8 +118,11 @@ route: $(BLOCK_DIR)/5_route.odb
 ROUTE_INPUTS = $(BLOCK_DIR)/5_1_grt.odb flow/lib/route.tcl flow/lib/common.tcl flow/$(BLOCK)/clock.tcl \
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP)
 
+ROUTE_ITERATIONS ?= 30
+export ROUTE_ITERATIONS
+
 $(STAMPS)/route: $(BLOCK_DIR)/5_1_grt.odb FORCE
-	$(call stamp,$(ROUTE_INPUTS),openroad -version)
+	$(call stamp,$(ROUTE_INPUTS),openroad -version; echo route_iterations $(ROUTE_ITERATIONS))
 
 $(BLOCK_DIR)/5_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS)

@@ -37,11 +37,15 @@ stage_time "set-up"
 # CI stops after this step and checks constraints, macros and supplies, none
 # of which depends on the timing-driven rounds that take most of its time, so
 # CI places without them.
+# Routability rounds inflate cells where the router's estimate overflows;
+# without them the macro channels overflowed at global route.
 set timing_driven -timing_driven
+set routability_driven -routability_driven
 if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
   set timing_driven {}
+  set routability_driven {}
 }
-global_placement {*}$timing_driven -density $place_density \
+global_placement {*}$timing_driven {*}$routability_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 stage_time "global placement"
 

@@ -17,10 +17,16 @@ set_routing_layers -signal $signal_layers -clock $clock_routing_layers
 # DETAILED ROUTE
 # The router stops after 30 rounds of repair at most, so that the stage
 # ends in bounded time on a congested layout; it stops earlier once clean.
+# ROUTE_ITERATIONS lowers the bound for a run that only needs a routed
+# database to test the later stages on.
+set route_iterations 30
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
 detailed_route \
   -output_drc $block_dir/5_route_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter 30 \
+  -droute_end_iter $route_iterations \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 write_db $block_dir/5_route.odb

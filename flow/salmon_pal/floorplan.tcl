@@ -252,6 +252,7 @@ set macro_grid 0.432
 set track_pitch 0.048
 set x [expr {$core_x0 + $west_field}]
 set previous field
+set column_spans {}
 foreach column $columns {
   lassign $column facing north south
   if {$facing eq "west" && $previous eq "west"} {
@@ -271,6 +272,7 @@ foreach column $columns {
   if {$bottom > $top} {
     error "floorplan: column at x $x needs [expr {$bottom - $top}] um more core height"
   }
+  lappend column_spans [list $x [expr {$x + [column_width $column]}]]
   set x [expr {$x + [column_width $column]}]
   if {$facing eq "east"} {
     set x [expr {$x + $channel}]
@@ -302,6 +304,23 @@ foreach inst [$block getInsts] {
   set reserve [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
   $reserve setSoft
 }
+
+# COLUMN GAPS
+# Between the north and south macros of a column, and beside a macro
+# narrower than its column, the placer would put logic in gaps that the nets
+# between the west field and the east macros must cross on M2 and M4 (over
+# a macro only M6 runs east-west). Global routing then overflowed there. A
+# soft blockage over each column's span, halos included, keeps global
+# placement out and leaves the gaps to routing; legalization may still use
+# them for repair buffers.
+foreach span $column_spans {
+  lassign $span x0 x1
+  set gap [odb::dbBlockage_create $block \
+    [expr {round(($x0 - $halo) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round(($x1 + $halo) * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+  $gap setSoft
+}
+puts "floorplan: [llength $column_spans] column gaps kept free of global placement"
 
 # PINS
 # Buses are spread in bit order along their edge, alternating between two
