@@ -100,6 +100,27 @@ the notch of the third column, where the east-west nets pass and the
 placer put logic as well. The setup and hold figures come with routes that
 detour around that overflow, and hold was last repaired at the tree stage.
 
+The worst paths on that global route (``report_checks`` with the full
+clock path, on ``5_1_grt.odb`` with the global routes' parasitics) show the
+cause of both figures: one branch of the 8x8 cluster's gated clock. The
+level-2 net below its clock gate (13 leaf buffers) spans 157 to 264 um in x
+and 42 to 140 um in y, since the placer spread the cluster's registers from
+the west field to the east strip, next to the originals and the node store.
+Its global route is about 600 um long (330 um on M5, 154 um on M4), and
+the wire delay to the far leaves is 280 to 340 ps at SS::
+
+   clkbuf_2_0_0_u_cluster8...  BUFx12f  fanout 13  91.8 fF   arrival 277.0 ps
+   clkbuf_leaf_43_u_cluster8... BUFx8               13.8 fF   arrival 653.2 ps
+   clkbuf_leaf_44_u_cluster8... (FF)                17.4 fF   arrival 467.4 ps
+   setup  g_entry[7].color[0] (launch 655.6) -> g_entry[7].match_registered[0] (capture 300.9)  -378.1 ps
+   hold   stage2_group[7] (launch 185.6, FF) -> out_group[7] (capture 471.7, FF)              -200.3 ps
+
+At the tree stage the same leaves arrived by 401.8 ps at most. The global
+route's detours lengthen that one branch by about 250 ps, so launch and
+capture clocks in the cluster part by up to 390 ps (``report_clock_skew``:
+392.1 ps). Both setup and hold follow from that skew, not from the data
+paths.
+
 Detailed routing
 ----------------
 
