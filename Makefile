@@ -138,7 +138,7 @@ ECO_REPAIR ?= 1
 export ECO_REPAIR
 
 $(STAMPS)/eco: $(BLOCK_DIR)/5_route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),openroad -version; echo eco_repair $(ECO_REPAIR))
+	$(call stamp,$(ECO_INPUTS),openroad -version; echo eco_repair $(ECO_REPAIR); echo route_iterations $(ROUTE_ITERATIONS))
 
 $(BLOCK_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)

@@ -122,10 +122,15 @@ global_route -end_incremental
 puts [format "eco: %d cells new, resized or moved, %d removed, %d nets rerouted" \
   $changed_cells $removed_cells [dict size $changed]]
 
+# The repair round has the detailed route stage's bound on its rounds.
+set route_iterations 30
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
 detailed_route \
   -output_drc $block_dir/5_3_eco_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter 30 \
+  -droute_end_iter $route_iterations \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
