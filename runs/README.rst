@@ -181,6 +181,36 @@ A record of each run that decided something follows the table.
      - 1,435 edges
      - 11,738 in the first pass
      - 
+   * - run5
+     - a42433a, gap blockages and routability-driven placement
+     - 8
+     - placement
+     - -53.1
+     - -0.17
+     - 
+     - 12,969 (estimate, three rounds)
+     - 
+     - 54% of the core after repair
+   * - run5
+     - 2fecfed
+     - 8
+     - clock tree, repaired
+     - -47.6
+     - -0.35
+     - +15.8 SS, +1.8 FF
+     - 
+     - 
+     - 10,796 hold buffers, port registers within 19.3 ps
+   * - run5
+     - 2fecfed
+     - 8
+     - global route; not routed further
+     - -267.6, not repaired
+     - 
+     - -141.9, not repaired
+     - 4,622 (3,930 ranges)
+     - 
+     - overflow at the first macro column, see run5.rst
 
 Records
 -------
@@ -194,4 +224,5 @@ Records
 * ``run3.rst``: the 750 ps netlist misses the placement bar by 117 ps.
 * ``run4.rst``: the 650 ps netlist through placement, the clock tree and
   global routing.
-
+* ``run5.rst``: soft blockages over the column gaps move the overflow to
+  the first macro column and do not remove it.
