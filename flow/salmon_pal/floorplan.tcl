@@ -208,12 +208,11 @@ proc stack_height {column} {
   return $height
 }
 
-set columns $tall_columns
-foreach column $tall_columns {
-  if {[stack_height $column] > $core_height} {
-    set columns $short_columns
-  }
-}
+# The short columns are used in every core: each leaves a corridor about
+# 35 um tall between its bank and its large macro, through which the nets
+# between the west field and the east cross on M2 and M4. The tall columns
+# left gaps of 13 um only, and global routing overflowed there.
+set columns $short_columns
 foreach column $columns {
   if {[stack_height $column] > $core_height} {
     error "floorplan: a column of [stack_height $column] um does not fit the core height of $core_height um"
