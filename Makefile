@@ -159,7 +159,7 @@ $(BLOCK_DIR)/6_final.gds: $(STAMPS)/finish
 
 # SIGN-OFF
 signoff: $(BLOCK_DIR)/6_final.gds
-	-signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log
+	-signoff run signoff/$(BLOCK).toml -j $(THREADS) --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log
 	scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log
 
 # GLOBAL PLACEMENT ALONE, FOR CI
