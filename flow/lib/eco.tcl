@@ -5,6 +5,18 @@ source flow/lib/common.tcl
 set block_dir $::env(BLOCK_DIR)
 set start_time [clock seconds]
 
+# EXTRACTION SESSION
+# extract_parasitics drops the router's patches from the database it runs
+# on, so the routed database is extracted in a session of its own, and the
+# repair session reads only its SPEF.
+if {[info exists ::env(ECO_SPEF)]} {
+  read_db $block_dir/5_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+
 # DATABASE AND VIEWS
 read_db $block_dir/5_route.odb
 read_libraries
@@ -17,11 +29,8 @@ set signal_layers $tech_min_routing_layer-$tech_max_routing_layer
 set_routing_layers -signal $signal_layers -clock $clock_routing_layers
 
 # EXTRACTED TIMING
-# The routed database is extracted as at the finish stage, and each corner
-# reads the same parasitics.
-define_process_corner -ext_model_index 0 X
-proc extracted_timing {spef} {
-  read_extracted_parasitics $spef
+# Each corner reads the same parasitics, as at the finish stage.
+proc timing_figures {} {
   set figures {}
   foreach side {max min} {
     lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
@@ -34,7 +43,17 @@ proc timing_line {label figures} {
   return [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label {*}$figures]
 }
 
-set before [extracted_timing $block_dir/5_3_eco_before.spef]
+set before_spef $block_dir/5_3_eco_before.spef
+file delete $before_spef
+exec env ECO_SPEF=$before_spef openroad -no_splash -threads $::env(THREADS) -exit flow/lib/eco.tcl \
+  >& $block_dir/logs/5_3_eco_extract.log
+if {![file exists $before_spef]} {
+  error "eco: the extraction session wrote no $before_spef, see $block_dir/logs/5_3_eco_extract.log"
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $before_spef
+}
+set before [timing_figures]
 puts "eco: [timing_line {routed, extracted} $before]"
 lassign $before setup_wns setup_tns hold_wns hold_tns
 
@@ -134,14 +153,17 @@ detailed_route \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
-set after [extracted_timing $block_dir/5_3_eco_after.spef]
+# The database is written before the extraction below drops its patches.
+write_db $block_dir/5_3_eco.odb
+define_process_corner -ext_model_index 0 X
+read_extracted_parasitics $block_dir/5_3_eco_after.spef
+set after [timing_figures]
 puts "eco: [timing_line {after the ECO, extracted} $after]"
 puts $report [format "%d cells new, resized or moved, %d removed, %d nets rerouted" \
   $changed_cells $removed_cells [dict size $changed]]
 puts $report [timing_line "after the ECO" $after]
 puts $report "detailed route: $violations violations, [expr {[clock seconds] - $start_time}] s"
 close $report
-write_db $block_dir/5_3_eco.odb
 
 puts "eco: $violations routing violations, see $block_dir/5_3_eco_drc.rpt"
 
