@@ -73,19 +73,22 @@ puts $report [timing_line "before the ECO" $before]
 # reach sign-off before the repair's detailed route would end. Its misses
 # then stand in the sign-off run.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {!$repair || ($setup_wns >= 0 && $hold_wns >= 0)} {
-  puts $report [expr {$repair ? "no violation, the routed database is kept" : "repair left out (ECO_REPAIR=0), the routed database is kept"}]
+if {!$repair} {
+  puts $report "repair left out (ECO_REPAIR=0), the routed database is kept"
   close $report
   write_db $block_dir/5_3_eco.odb
   exit
 }
 
 # REPAIR
-# Setup first, on the worst fifth of its endpoints as at the earlier stages
-# and for at most 3,000 moves, so that the stage ends in bounded time; then
-# hold with the tree stage's margin. Both read the extracted parasitics.
+# Slew and capacitance first: routed detours leave long nets that the
+# global route's estimate did not see. Then setup, on the worst fifth of
+# its endpoints as at the earlier stages and for at most 3,000 moves, so
+# that the stage ends in bounded time; then hold with the tree stage's
+# margin. All read the extracted parasitics.
 set original [placement_state]
 global_route -start_incremental
+repair_design
 if {$setup_wns < 0} {
   repair_timing -setup -repair_tns 20 -max_iterations 3000
 }
