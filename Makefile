@@ -135,10 +135,11 @@ ECO_INPUTS = $(BLOCK_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/common.tcl flow/
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
 
 ECO_REPAIR ?= 1
-export ECO_REPAIR
+ECO_ROUTE_ITERATIONS ?= 30
+export ECO_REPAIR ECO_ROUTE_ITERATIONS
 
 $(STAMPS)/eco: $(BLOCK_DIR)/5_route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),openroad -version; echo eco_repair $(ECO_REPAIR); echo route_iterations $(ROUTE_ITERATIONS))
+	$(call stamp,$(ECO_INPUTS),openroad -version; echo eco_repair $(ECO_REPAIR); echo eco_route_iterations $(ECO_ROUTE_ITERATIONS))
 
 $(BLOCK_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)

@@ -144,10 +144,11 @@ global_route -end_incremental
 puts [format "eco: %d cells new, resized or moved, %d removed, %d nets rerouted" \
   $changed_cells $removed_cells [dict size $changed]]
 
-# The repair round has the detailed route stage's bound on its rounds.
+# The repair round has the detailed route stage's bound of 30 rounds;
+# ECO_ROUTE_ITERATIONS lowers it for a pass short of time.
 set route_iterations 30
-if {[info exists ::env(ROUTE_ITERATIONS)]} {
-  set route_iterations $::env(ROUTE_ITERATIONS)
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ECO_ROUTE_ITERATIONS)
 }
 detailed_route \
   -output_drc $block_dir/5_3_eco_drc.rpt \
