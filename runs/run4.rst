@@ -129,6 +129,57 @@ started from that global route at 02:19 and was stopped with the session
 at 02:45, 70% through its first pass with 11,738 violations and about
 25 minutes of pin access behind it. No routed database exists yet.
 
+Bounded detailed route and a partial sign-off run
+-------------------------------------------------
+
+To try the later stages at full size, run4's global route was routed
+again with at most four rounds (``ROUTE_ITERATIONS=3``, 8 threads, the
+route script of a42433a run by hand on a copy of the global-route
+database), then taken through the ECO stage without repair
+(``ECO_REPAIR=0``) and the finish stage, and sign-off ran on the result
+(``signoff run -j 4`` in a worktree of 30870b1, so the lock was not
+compared)::
+
+   pin access  6.5 min
+   round 0     31.0 min  25,538 violations
+   round 1     38.2 min   5,114
+   round 2     18.5 min   3,835
+   round 3     11.5 min   1,887   (peak memory 33.9 GB, 912,069 um of wire)
+   extracted SS  setup WNS -394.5 ps  hold WNS -172.9 ps
+   extracted FF  setup WNS   79.2 ps  hold WNS -198.7 ps
+   finish      318 s to the GDS, then Liberty at SS, TT and FF
+
+The sign-off run was stopped after 1,838 s by a memory guard that keeps
+the next pass's detailed route alive (under 5 GB free), so drc, routing,
+power and the later checks did not run and no verdict was given. Of those
+that ran, size, design, structure, bench, crossings, grid, coverage,
+equiv, placement, parasitics, corners and gatesim passed, antenna was N/A
+(the kit has no antenna rules), and three failed:
+
+* lvs: 45 shorts (the routing violations left by the bounded route) and
+  16 wires, vias or pins of the database missing from the GDS, all on
+  M2; the cause of the second has not been read yet. Apart from that, the
+  ECO stage had extracted the routed database before writing it, and
+  extraction drops the router's patches: the final DEF holds no patch.
+  The ECO stage now extracts in a session of its own (4cd20a2).
+* electrical: 440 pins over the slew limit at SS (worst 1.04 ns against
+  0.32 ns), left by routes that the global route's repair did not see.
+  The ECO stage now runs repair_design before timing repair.
+* slack: the setup and hold misses of the cluster's long clock branch (see
+  above), and three misses in shift mode that the flow does not repair,
+  since it loads only the functional constraints:
+
+  - hold from the reg_clk registers to core_clk registers (-212.5 ps at
+    SS, 397 endpoints; in shift one clock drives both trees, and reg_clk's
+    tree is about 280 ps shorter than core_clk's);
+  - output hold at reg_rdata (-106.8 ps, 33 of 190 endpoints), launched
+    from reg_clk registers against the tester's mean arrival;
+  - removal at the core reset synchronizer's first stage from rst_core_n
+    (-53.2 ps).
+
+  All three follow from reg_clk's short tree or an unrepaired reset input
+  in shift mode, and stand for the next pass.
+
 Own checks on the tree database
 -------------------------------
 
