@@ -116,12 +116,14 @@ check_placement
 # Each net on a new, resized or moved cell loses its detailed route, and
 # the incremental global route gives it new guides.
 set changed {}
+set changed_insts {}
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $original $name] && [dict get $original $name] eq $now} continue
   incr changed_cells
+  dict set changed_insts $name 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -134,6 +136,35 @@ foreach name [dict keys $original] {
     incr removed_cells
   }
 }
+# NEIGHBORS
+# A new cell beside an untouched one can leave the old cell's pin without an
+# access point, and the router then stops (DRT-1231), as on run6's first
+# ECO. The nets of every cell that abuts a new, resized or moved cell in
+# its row are routed again too.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set neighbors 0
+foreach name [dict keys $changed_insts] {
+  set box [[$block findInst $name] getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+    if {[dict exists $changed_insts [$other getName]]} continue
+    incr neighbors
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+}
+
 foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -141,8 +172,8 @@ foreach net [dict values $changed] {
   }
 }
 global_route -end_incremental
-puts [format "eco: %d cells new, resized or moved, %d removed, %d nets rerouted" \
-  $changed_cells $removed_cells [dict size $changed]]
+puts [format "eco: %d cells new, resized or moved, %d removed, %d neighbors, %d nets rerouted" \
+  $changed_cells $removed_cells $neighbors [dict size $changed]]
 
 # The repair round has the detailed route stage's bound of 30 rounds;
 # ECO_ROUTE_ITERATIONS lowers it for a pass short of time.
@@ -150,11 +181,38 @@ set route_iterations 30
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ECO_ROUTE_ITERATIONS)
 }
-detailed_route \
-  -output_drc $block_dir/5_3_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter $route_iterations \
-  -verbose 1
+# Should a pin still lack an access point, the router names it in the
+# stage log (the Makefile's tee). Its net loses its wires and the route is
+# tried again, up to three times.
+set attempts 0
+while {[catch {
+  detailed_route \
+    -output_drc $block_dir/5_3_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter $route_iterations \
+    -verbose 1
+} message]} {
+  incr attempts
+  set log [open $block_dir/logs/5_3_eco.log r]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempts > 3 || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  set pin_name [lindex $pins end]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: detailed route failed on $pin_name, which names no connected pin"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: $pin_name had no access point; its net is routed again (attempt [expr {$attempts + 1}])"
+}
 set violations [drt::detailed_route_num_drvs]
 
 # The database is written before the extraction below drops its patches.
