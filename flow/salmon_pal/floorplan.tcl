@@ -147,24 +147,14 @@ proc macro_height {name} {
 # its macros from the north edge down and from the south edge up. A pair
 # stands side by side, each macro facing away from the other.
 #
-# In a core of about 128 um or more, two predictor banks fit above an 84 um
-# macro.
-# The four banks then form one group along the north edge around the first
-# channel, which holds pal_predictor, over the two residual macros that
-# act_cost writes. The originals stand north and south of the second channel
-# with the node store, and the index pair ends the row, its east macro facing
-# east_format in the east strip.
-set tall_columns [list \
-  [list east [list [lrange $banks 0 0] [lrange $banks 1 1]] [list [lrange $residuals 0 0]]] \
-  [list west [list [lrange $banks 2 2] [lrange $banks 3 3]] [list [lrange $residuals 1 1]]] \
-  [list east [list [lrange $originals 0 0]] [list $node_store]] \
-  [list west [list $index_store] [list [lrange $originals 1 1]]]]
-
-# A shorter core leaves room beside an 84 um macro for one bank only. The
-# large macros then stand flush with the south edge under a row of banks
-# along the north edge, and a fifth column holds the node store over the
-# index pair.
-set short_columns [list \
+# The large macros stand flush with the south edge under a row of predictor
+# banks along the north edge, one bank above each large macro, and a fifth
+# column holds the node store over the index pair. Each column leaves a
+# corridor about 35 um tall between its bank and its large macro, through
+# which the nets between the west field and the east cross on M2 and M4.
+# Columns of two banks over one large macro left gaps of 13 um only, and
+# global routing overflowed there.
+set columns [list \
   [list west [list [lrange $banks 0 0]] [list [lrange $residuals 0 0]]] \
   [list east [list [lrange $banks 1 1]] [list [lrange $residuals 1 1]]] \
   [list west [list [lrange $banks 2 2]] [list [lrange $originals 0 0]]] \
@@ -208,17 +198,12 @@ proc stack_height {column} {
   return $height
 }
 
-# The short columns are used in every core: each leaves a corridor about
-# 35 um tall between its bank and its large macro, through which the nets
-# between the west field and the east cross on M2 and M4. The tall columns
-# left gaps of 13 um only, and global routing overflowed there.
-set columns $short_columns
 foreach column $columns {
   if {[stack_height $column] > $core_height} {
     error "floorplan: a column of [stack_height $column] um does not fit the core height of $core_height um"
   }
 }
-puts "floorplan: [expr {$columns eq $tall_columns ? "tall" : "short"}] core, [llength $columns] macro columns"
+puts "floorplan: [llength $columns] macro columns"
 
 # A column facing east opens a channel, which the next column shares when it
 # faces west. A west-facing column behind another gets a channel of its own,
