@@ -4,9 +4,47 @@ source flow/$::env(BLOCK)/clock.tcl
 source flow/lib/common.tcl
 set block_dir $::env(BLOCK_DIR)
 
+# SHIFT HOLD SESSION
+# Shift hold across the two trees, at reg_rdata and at the bypassed reset
+# inputs is timed only in the shift mode. It is repaired in a session of
+# its own, with only that mode's constraints loaded, on the database that
+# the functional repair below writes.
+if {[info exists ::env(CTS_SHIFT)]} {
+  read_db $block_dir/4_cts_func.odb
+  read_libraries
+  set ::clock_tree_built 1
+  set ::flow_setup_margin_ps $tech_setup_margin_ps(cts)
+  read_sdc constraints/shift.sdc
+  source $tech_rc_script
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $tech_dont_use
+  estimate_parasitics -placement
+  set lines {}
+  foreach label {before after} {
+    if {$label eq "after"} {
+      repair_timing -hold -hold_margin $clock_hold_margin_ps
+      detailed_placement
+      check_placement
+      estimate_parasitics -placement
+    }
+    foreach scene [get_scenes *] {
+      lappend lines [format "shift %-6s %-4s setup WNS %8.1f  hold WNS %8.1f TNS %10.1f ps" $label $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
+    }
+  }
+  puts [join $lines "\n"]
+  write_db $block_dir/4_cts.odb
+  set report [open $block_dir/4_cts.rpt a]
+  puts $report [join $lines "\n"]
+  close $report
+  exit
+}
+
 # DATABASE AND VIEWS
-# Only the functional mode is loaded. Its scan input checks stay timed under
-# the scan enable's case analysis, so shift hold is repaired with it.
+# The functional mode is loaded first. Its scan input checks stay timed under
+# the scan enable's case analysis, so chain hold is repaired with it.
 read_db $block_dir/3_place.odb
 read_libraries
 read_constraints cts
@@ -106,6 +144,71 @@ set ::clock_tree_built 1
 read_constraints cts
 estimate_parasitics -placement
 
+# REGISTER CLOCK LATENCY
+# In shift one tester clock drives both trees, and reg_clk's tree of about
+# 90 registers is some 280 ps shorter than core_clk's. A chain of buffers
+# between the reg_clk port and its tree brings reg_clk's mean arrival at SS
+# up to core_clk's, so that shift hold across the trees, and at reg_rdata
+# against the tester's mean arrival, needs few buffers. The functional mode
+# times the two clocks as asynchronous and is not affected.
+proc mean_arrival_ps {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means $corner] * 1e12}]
+}
+
+set chain_port [$block findBTerm $register_clock_port]
+set chain_tail [$chain_port getNet]
+set chain_loads {}
+foreach iterm [$chain_tail getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend chain_loads $iterm
+  }
+}
+lassign [[[lindex $chain_loads 0] getInst] getLocation] chain_x chain_y
+set chain_master [$db findMaster $register_clock_delay_buffer]
+set chain_count 0
+
+proc extend_chain {count} {
+  global block chain_tail chain_loads chain_x chain_y chain_master chain_count
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $chain_master clkbuf_reg_delay_$chain_count]
+    set net [odb::dbNet_create $block clknet_reg_delay_$chain_count]
+    $net setSigType CLOCK
+    $buffer setLocation $chain_x $chain_y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $chain_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $chain_tail
+    [$buffer findITerm Y] connect $net
+    set chain_tail $net
+    incr chain_count
+  }
+  estimate_parasitics -placement
+}
+
+set chain_gap [expr {[mean_arrival_ps core_clk SS] - [mean_arrival_ps $register_clock SS]}]
+set chain_start_gap $chain_gap
+if {$chain_gap > $register_clock_tolerance_ps} {
+  extend_chain 4
+  set chain_gap [expr {[mean_arrival_ps core_clk SS] - [mean_arrival_ps $register_clock SS]}]
+  set stage_delay [expr {($chain_start_gap - $chain_gap) / 4.0}]
+  set more [expr {int(floor($chain_gap / $stage_delay))}]
+  if {$more > 0} {
+    extend_chain $more
+  }
+  while {$chain_count < 60} {
+    set chain_gap [expr {[mean_arrival_ps core_clk SS] - [mean_arrival_ps $register_clock SS]}]
+    if {$chain_gap <= $register_clock_tolerance_ps} break
+    extend_chain 1
+  }
+}
+set chain_line [format "cts: %d buffers ahead of the %s tree, mean arrival %.1f ps below core_clk's at SS (%.1f ps before), %.1f ps at FF" \
+  $chain_count $register_clock $chain_gap $chain_start_gap \
+  [expr {[mean_arrival_ps core_clk FF] - [mean_arrival_ps $register_clock FF]}]]
+puts $chain_line
+
 # PORT REGISTER LEAVES
 # The registers on port paths must lie within the spread of their clock's
 # mean. A leaf whose port registers come within 10 ps of that bound at either
@@ -148,6 +251,23 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {leaf offset} [port_leaf_offsets $port_registers] {
     if {abs($offset) <= $bound} continue
     set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+    # A late leaf is first fed from one buffer higher up the tree, since
+    # sizing a leaf up cannot remove the delay of the branch above it. A
+    # gated branch keeps its clock gate.
+    set branch [[$driver findITerm A] getNet]
+    set parent [[$branch getFirstOutput] getInst]
+    if {$offset > 0 && [string match BUF* [[$parent getMaster] getName]]} {
+      set above [[$parent findITerm A] getNet]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $above
+      puts [format "cts: %s port registers %+.1f ps from the mean, %s now fed from %s" $leaf $offset [$driver getName] [$above getName]]
+      if {[llength [$branch getITerms]] == 1} {
+        odb::dbInst_destroy $parent
+        odb::dbNet_destroy $branch
+      }
+      incr changed
+      continue
+    }
     set index [lsearch -exact $clock_tree_buffers [[$driver getMaster] getName]]
     set index [expr {$offset > 0 ? $index + 1 : $index - 1}]
     if {$index < 0 || $index >= [llength $clock_tree_buffers]} continue
@@ -186,7 +306,7 @@ estimate_parasitics -placement
 set after_repair [timing_summary "repaired"]
 puts $after_repair
 
-write_db $block_dir/4_cts.odb
+write_db $block_dir/4_cts_func.odb
 
 # CLOCK REPORT
 # Latencies of every register's active edge and of the registers on port paths.
@@ -252,7 +372,16 @@ foreach pin [get_pins */$macro_clock_pin] {
 puts $report [format "port registers at most %.1f ps from the mean, limit %d ps: %s" $worst_port_offset \
   $port_register_spread_ps [expr {$worst_port_offset <= $port_register_spread_ps ? "met" : "missed"}]]
 puts $report ""
+puts $report $chain_line
+puts $report ""
 puts $report $before_repair
 puts $report $after_repair
 close $report
+
+file delete $block_dir/4_cts.odb
+exec env CTS_SHIFT=1 openroad -no_splash -threads $::env(THREADS) -exit flow/lib/cts.tcl \
+  >& $block_dir/logs/4_cts_shift.log
+if {![file exists $block_dir/4_cts.odb]} {
+  error "cts: the shift hold session wrote no 4_cts.odb, see $block_dir/logs/4_cts_shift.log"
+}
 

@@ -84,15 +84,21 @@ if {!$repair} {
 # Slew and capacitance first: routed detours leave long nets that the
 # global route's estimate did not see. Then setup, on the worst fifth of
 # its endpoints as at the earlier stages and for at most 3,000 moves, so
-# that the stage ends in bounded time; then hold with the tree stage's
-# margin. All read the extracted parasitics.
+# that the stage ends in bounded time; then hold. All read the extracted
+# parasitics.
 set original [placement_state]
 global_route -start_incremental
 repair_design
 if {$setup_wns < 0} {
   repair_timing -setup -repair_tns 20 -max_iterations 3000
 }
-repair_timing -hold -hold_margin $clock_hold_margin_ps
+# The block is signed off flat on extracted parasitics, with no top level to
+# lose hold to, so hold keeps 5 ps over the sign-off uncertainty here, not
+# the tree stage's 15 ps, which also allows for the routes to come. On
+# run6's routed database the 15 ps margin took 1,088 hold buffers, and their
+# neighbors' routes with them.
+set eco_hold_margin_ps 5
+repair_timing -hold -hold_margin $eco_hold_margin_ps
 
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized, so that only those move.

@@ -25,6 +25,14 @@ set clock_buffer_distance 60
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
+# REGISTER CLOCK
+# reg_clk's registers are clocked within 10 ps of core_clk's mean arrival at
+# SS, for shift, where one clock drives both trees.
+set register_clock reg_clk
+set register_clock_port reg_clk
+set register_clock_delay_buffer BUFx4_ASAP7_75t_L
+set register_clock_tolerance_ps 10
+
 # PORT REGISTERS
 # Registers on port paths within 30 ps of the mean arrival of their clock.
 set port_register_inputs {west_* reg_req reg_write reg_addr* reg_wdata*}
