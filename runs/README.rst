@@ -211,6 +211,56 @@ A record of each run that decided something follows the table.
      - 4,622 (3,930 ranges)
      - 
      - overflow at the first macro column, see run5.rst
+   * - run6
+     - 30870b1, short macro columns with corridors
+     - 8
+     - placement
+     - -3.1
+     - -0.01
+     - 
+     - 0 (estimate, three rounds)
+     - 
+     - 53% of the core after repair
+   * - run6
+     - 2fecfed
+     - 8
+     - clock tree, repaired
+     - -2.9
+     - -0.01
+     - -6.1 SS, +3.9 FF
+     - 
+     - 
+     - 9,325 hold buffers, port registers +31.2 SS and +44.9 FF from the mean (missed)
+   * - run6
+     - 2fecfed
+     - 8
+     - global route
+     - -42.2
+     - 
+     - -10.8
+     - 0
+     - 
+     - 10 repair buffers
+   * - run6
+     - 2fecfed
+     - 8
+     - detailed route, extracted, before the ECO
+     - -12.6
+     - -0.10
+     - -12.4 (TNS -0.06 ns)
+     - 
+     - 0
+     - 739,523 um of wire, 89 min at 10 threads
+   * - run6
+     - 048442b
+     - 8
+     - ECO, stopped in its second detailed route
+     - 
+     - 
+     - 
+     - 
+     - 12,587 after the first round
+     - 1,088 hold buffers; the machine was replaced, see run6.rst
 
 Records
 -------
@@ -226,3 +276,5 @@ Records
   global routing.
 * ``run5.rst``: soft blockages over the column gaps move the overflow to
   the first macro column and do not remove it.
+* ``run6.rst``: short macro columns with corridors route globally with no
+  overflow and in detail with no violation.
