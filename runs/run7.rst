@@ -114,3 +114,36 @@ views of SS, TT and FF, each in its own session::
 
    extracted SS   setup WNS -0.7 TNS -1.3  hold WNS 5.4 TNS 0.0 ps
    extracted FF   setup WNS 214.4 TNS 0.0  hold WNS 3.4 TNS 0.0 ps
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/salmon_pal.toml -j 10 --record`` on the finished
+database, with ``scripts/own_checks.sh`` (4 threads) beside it. The
+shift-mode hold misses across the trees and at reg_rdata that run4's
+sign-off found are gone. Checks that had reported after about 24 minutes::
+
+   PASS lock, size, structure, design, bench, crossings, coverage, placement,
+        equiv, gatesim, lvs, grid, power, parasitics, corners, rtl, ir, macros
+   N/A  antenna (the kit has no antenna rules)
+   FAIL electrical  slew/func/SS: 1 pins over; worst _112316_/B2 0.3219 ns (at most 0.32)
+   FAIL slack       setup/func/SS: -0.00067 ns, 2 of 21808 endpoints
+                    removal/shift/SS: -0.030399 ns, rst_core_n to u_core_reset.stage1$_DFF_PN0_/RESETN
+                    hold/shift/FF: -0.003614 ns, rst_core_n to u_reg_port.u_core_up.stage1$_SDFF_PN0_/D
+
+drc, routing, mutants and the remaining checks were still running when
+this record was written, so the run's verdict is not in it. The routing
+check cannot pass with the ECO's 123 violations.
+
+The own checks::
+
+   PASS scan shift: 16 chains of 654 to 655 flops, 911 shift cycles, at least 256 bits out of each chain, none wrong
+   PASS scan balance: 16 chains of 654 to 655 flops, spread 0.2% (limit 10%)
+   PASS SLVT share: 0 of 100357 cells, 0.0% (limit 28%)
+   FAIL net capacitance correlation: 53.7% of 7592 routed nets over 30 um within 10% of extracted, worst layer M5 30.6% of 604
+   FAIL slack correlation: 2 of 3 pre-route stages within 0 to 50 ps below the routed WNS -0.7 ps and median 50.9 ps
+   PASS reset X check: 0 errors, 0 unknown state items, 35 reset cycles, 67 east words
+
+Next: delay on rst_core_n ahead of the reset synchronizers for shift
+removal, a routing ECO for the 123 violations, and per-layer RC fitted to
+the extraction for both correlation targets.

@@ -8,38 +8,38 @@ Hadamard cost, and sends east either the palette decision with palettes and
 indices or the residuals of the cheaper domain. It is one flat level,
 `salmon_pal`, on ASAP7 at 1.0 GHz, with 11 SRAM macros.
 
-![Placed salmon_pal, run4](runs/run4_place.png)
+![salmon_pal GDS, run7](runs/run7_gds.png)
 
-The block is **not signed off**. The RTL (frozen at ea79067), testbench,
-constraints and flow are in place. The 650 ps netlist of run4 meets the
-placement bar at SS, and its clock tree meets the port register spread;
-after the tree, setup misses by 52 ps at SS. Global routing ends with 1,435
-overflowed edges at the gaps between the macro columns. Detailed routing
-of that global route was stopped in its first pass, so the final database,
-the GDS and the whole sign-off run have not been reached, and routed
-timing, IR drop, DRC, LVS and the correlation targets are not yet
-measured.
+The block is **not signed off**. Run7 (26afe97) took it from the frozen
+RTL to a routed database, GDS, netlist, SPEF, LEF and Liberty, and ran a
+whole `signoff run`. Of its checks that had reported when this was
+written, lvs, equivalence, gate-level simulation, crossings, placement,
+grid, power and IR drop pass; slack misses by 0.7 ps of setup in func and
+by 30.4 ps of removal at rst_core_n in shift, one pin is 1.9 ps over the
+slew limit, and the ECO left 123 routing violations. Every known miss
+stands in `signoff/pending`. The net capacitance and pre-route slack
+correlation targets are missed.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core_clk at SS, placed, ideal clock | WNS of -50 ps or better before the tree | -29.7 ps (TNS -0.08 ns) with the flow's 40 ps placement margin added to the 30 ps uncertainty | run4 placement, 27f4361 |
-| core_clk after the clock tree, placement estimate | 0 ps | setup -52.0 ps (TNS -0.39 ns) at SS with the 15 ps tree margin; hold +15.3 ps at SS, +6.6 ps at FF | run4 tree stage, d7ce9dd; missed |
-| global routing | no overflow | 1,435 overflowed edges (M4 558, M6 664, M2 178), at the gaps between the macro columns | run4 global route, 16e7d5d; missed |
-| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | not yet measured; on global-route estimates without repair, setup -386.1 ps and hold -200.3 ps | open |
-| port registers against the mean clock arrival | within 30 ps | core_clk -16.1 to +14.4 ps at SS, -11.2 to +11.8 ps at FF; reg_clk within 2.2 ps | run4 tree stage, d7ce9dd |
+| core_clk after the clock tree, placement estimate | 0 ps | setup -2.9 ps (TNS -6.0 ps) at SS with the 15 ps tree margin; hold -6.1 ps at SS, +3.9 ps at FF | run7 tree stage, 26afe97; missed |
+| global routing | no overflow | 0 overflow, 22.5% of the resource used | run7 global route, 26afe97 |
+| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup -0.7 ps at SS (func); hold met in func; shift removal -30.4 ps and hold -3.6 ps at rst_core_n | run7 sign-off run, 26afe97; missed |
+| port registers against the mean clock arrival | within 30 ps | core_clk -26.2 to +9.8 ps at SS, -11.3 to +15.0 ps at FF; reg_clk within 5.1 ps | run7 tree stage, 26afe97 |
 | first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | `signoff --only design,bench` at cfbdfea |
 | throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | the same bench run, workload |
-| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 6 behind a lockup latch; the shift simulation passes on the tree stage's netlist (911 shift cycles), not yet on the final one | run4 placement and tree stage, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
+| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 7 behind a lockup latch; the shift simulation passes on the final netlist (911 shift cycles) | run7 final netlist, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
 | outline and starting utilization | 2:1, 52% | 289.44 x 144.72 um die, 52.0% | run4 floorplan, 27f4361 |
 | SLVT share | at most 28% of cells | 0 of 104,583 cells: the Vt plan leaves SLVT out | run4 tree stage, `scripts/slvt_share.tcl` |
 | no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 0 unknown items | `scripts/reset_x_check.sh` at 77e2edd, the frozen RTL |
 | cells | about 50,000 | 88,108 (81,833 without buffers and ties) at COLUMNS 8 | run4 synthesis, 27f4361; missed, see below |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
-| static IR drop | 3% per rail | not yet measured | open |
-| net capacitance correlation | within 10% for 90% of routed nets over 30 um | not yet measured | open |
-| pre-route slack correlation | no more optimistic than routed, within 50 ps | not yet measured | open |
+| static IR drop | 3% per rail | ir check passes (SRAM power as stated in the limits, so an estimate) | run7 sign-off run, 26afe97 |
+| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 53.7% of 7,592 nets, worst layer M5 at 30.6% | run7, `scripts/net_cap_correlation.tcl`; missed |
+| pre-route slack correlation | no more optimistic than routed, within 50 ps | placement and tree stage within bounds; global route 59.7 ps pessimistic | run7, `scripts/slack_correlation.tcl`; missed |
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | `make test` on a clean clone at 51ce699 (the frozen RTL), as at 474dbce; listed in `signoff/pending` |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.20% of branches | `signoff --only coverage` at 5ea8f75 (the frozen RTL), and in CI |
 
