@@ -261,6 +261,56 @@ A record of each run that decided something follows the table.
      - 
      - 12,587 after the first round
      - 1,088 hold buffers; the machine was replaced, see run6.rst
+   * - run7
+     - 95a9276, rebuilt from a clean build
+     - 8
+     - placement
+     - -3.1
+     - -0.01
+     - 
+     - 0 (estimate)
+     - 
+     - 53% of the core, identical to run6
+   * - run7
+     - 26afe97, reg_clk chain, port leaves, shift hold
+     - 8
+     - clock tree, repaired
+     - -2.9
+     - -0.01
+     - -6.1 SS, +3.9 FF; shift +27.3 SS
+     - 
+     - 
+     - 8,942 + 62 hold buffers, port registers within 26.2 ps
+   * - run7
+     - 26afe97
+     - 8
+     - global route
+     - -60.4
+     - 
+     - -23.2
+     - 0
+     - 
+     - 897,943 um estimate
+   * - run7
+     - 26afe97
+     - 8
+     - detailed route
+     - -23.7 extracted
+     - -0.09
+     - -13.2
+     - 
+     - 0
+     - 743,104 um of wire, 64 min at 10 threads
+   * - run7
+     - 26afe97
+     - 8
+     - ECO, finish, sign-off
+     - -0.7
+     - -0.001
+     - +5.4 SS, +3.4 FF (func); shift removal -30.4
+     - 
+     - 123
+     - 229 hold buffers; GDS and views written, see run7.rst
 
 Records
 -------
@@ -278,3 +328,5 @@ Records
   the first macro column and do not remove it.
 * ``run6.rst``: short macro columns with corridors route globally with no
   overflow and in detail with no violation.
+* ``run7.rst``: the first pass to GDS and a whole sign-off run, with the
+  shift fixes in the clock tree stage.
