@@ -131,7 +131,10 @@ sign-off found are gone. Checks that had reported after about 24 minutes::
                     removal/shift/SS: -0.030399 ns, rst_core_n to u_core_reset.stage1$_DFF_PN0_/RESETN
                     hold/shift/FF: -0.003614 ns, rst_core_n to u_reg_port.u_core_up.stage1$_SDFF_PN0_/D
 
-drc, routing, mutants and the remaining checks were still running when
+Later in the run drc, exceptions, constrained and sdc passed, and clocks
+failed (slew/func/TT: 261.41 ps against 60 ps at
+u_act_cost.maxima[1][19]$_DFF_P_/CLK, 11 of 10472 pins over; not yet
+traced). Routing, mutants and the remaining checks were still running when
 this record was written, so the run's verdict is not in it. The routing
 check cannot pass with the ECO's 123 violations.
 
