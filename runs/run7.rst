@@ -134,9 +134,11 @@ sign-off found are gone. Checks that had reported after about 24 minutes::
 Later in the run drc, exceptions, constrained and sdc passed, and clocks
 failed (slew/func/TT: 261.41 ps against 60 ps at
 u_act_cost.maxima[1][19]$_DFF_P_/CLK, 11 of 10472 pins over; not yet
-traced). Routing, mutants and the remaining checks were still running when
-this record was written, so the run's verdict is not in it. The routing
-check cannot pass with the ECO's 123 violations.
+traced). The routing check passed (6 of 6 items) and drc passed (3 of 3) despite
+the router's 123 reported violations, which were not traced further. The
+run ended after 2,441 s::
+
+   SIGNOFF FAIL salmon_pal (not signed off): 24 passed; failed: slack, clocks, electrical; open: mutants
 
 The own checks::
 

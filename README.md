@@ -17,7 +17,8 @@ written, drc, lvs, equivalence, gate-level simulation, crossings,
 placement, grid, power and IR drop pass; 11 clock pins in act_cost are over
 the clock slew limit (261.4 ps against 60 ps); slack misses by 0.7 ps of setup in func and
 by 30.4 ps of removal at rst_core_n in shift, one pin is 1.9 ps over the
-slew limit, and the ECO left 123 routing violations. Every known miss
+slew limit, and mutants stay open at 24 of 30. The verdict is SIGNOFF
+FAIL with 24 checks passed; failed slack, clocks and electrical. Every known miss
 stands in `signoff/pending`. The net capacitance and pre-route slack
 correlation targets are missed.
 
