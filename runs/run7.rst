@@ -121,7 +121,7 @@ Sign-off and own checks
 ``signoff run signoff/salmon_pal.toml -j 10 --record`` on the finished
 database, with ``scripts/own_checks.sh`` (4 threads) beside it. The
 shift-mode hold misses across the trees and at reg_rdata that run4's
-sign-off found are gone. Checks that had reported after about 24 minutes::
+sign-off found are gone. The checks in the order they reported::
 
    PASS lock, size, structure, design, bench, crossings, coverage, placement,
         equiv, gatesim, lvs, grid, power, parasitics, corners, rtl, ir, macros
@@ -134,8 +134,8 @@ sign-off found are gone. Checks that had reported after about 24 minutes::
 Later in the run drc, exceptions, constrained and sdc passed, and clocks
 failed (slew/func/TT: 261.41 ps against 60 ps at
 u_act_cost.maxima[1][19]$_DFF_P_/CLK, 11 of 10472 pins over; not yet
-traced). The routing check passed (6 of 6 items) and drc passed (3 of 3) despite
-the router's 123 reported violations, which were not traced further. The
+traced). The routing check passed (6 of 6 items) and drc passed (3 of 3)
+despite the router's 123 reported violations, which were not traced further. The
 run ended after 2,441 s::
 
    SIGNOFF FAIL salmon_pal (not signed off): 24 passed; failed: slack, clocks, electrical; open: mutants

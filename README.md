@@ -12,15 +12,14 @@ indices or the residuals of the cheaper domain. It is one flat level,
 
 The block is **not signed off**. Run7 (26afe97) took it from the frozen
 RTL to a routed database, GDS, netlist, SPEF, LEF and Liberty, and ran a
-whole `signoff run`. Of its checks that had reported when this was
-written, drc, lvs, equivalence, gate-level simulation, crossings,
-placement, grid, power and IR drop pass; 11 clock pins in act_cost are over
-the clock slew limit (261.4 ps against 60 ps); slack misses by 0.7 ps of setup in func and
-by 30.4 ps of removal at rst_core_n in shift, one pin is 1.9 ps over the
-slew limit, and mutants stay open at 24 of 30. The verdict is SIGNOFF
-FAIL with 24 checks passed; failed slack, clocks and electrical. Every known miss
-stands in `signoff/pending`. The net capacitance and pre-route slack
-correlation targets are missed.
+whole `signoff run`, whose verdict is SIGNOFF FAIL: 24 checks pass, among
+them drc, lvs, routing, equivalence, gate-level simulation, crossings and
+IR drop. Slack misses by 0.7 ps of setup in func and by 30.4 ps of removal
+at rst_core_n in shift. Eleven clock pins in act_cost are over the clock
+slew limit (261.4 ps against 60 ps), one signal pin is 1.9 ps over its
+slew limit, and mutants stay open at 24 of 30. The net capacitance and
+pre-route slack correlation targets are missed. Every miss stands in
+`signoff/pending`.
 
 ## Targets
 
