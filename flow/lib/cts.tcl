@@ -4,6 +4,15 @@ source flow/$::env(BLOCK)/clock.tcl
 source flow/lib/common.tcl
 set block_dir $::env(BLOCK_DIR)
 
+# Worst hold or removal slack over every corner of the paths from a port.
+proc reset_port_slack_ps {port} {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "cts: no timed path from $port in shift"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
 # SHIFT HOLD SESSION
 # Shift hold across the two trees, at reg_rdata and at the bypassed reset
 # inputs is timed only in the shift mode. It is repaired in a session of
@@ -35,6 +44,62 @@ if {[info exists ::env(CTS_SHIFT)]} {
     }
   }
   puts [join $lines "\n"]
+
+  # RESET INPUTS
+  # With the synchronizers bypassed, each reset port drives its
+  # synchronizer's clear pins and the register port's core-up stage as a
+  # plain input at the tester's mean arrival. repair_timing -hold does not
+  # repair their removal checks (run7: -30.4 ps at SS, -28.1 at FF after
+  # routing), and routing cost the hold of the core-up stage 19 ps. A chain
+  # of buffers right after the port delays every load of the port alike,
+  # until its worst hold or removal slack at every corner is
+  # $reset_port_margin_ps. In the functional mode these paths only have a
+  # 1000 ps maximum delay, and their hold is not timed.
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set reset_master [$db findMaster $reset_port_delay_buffer]
+  foreach port $reset_ports {
+    set bterm [$block findBTerm $port]
+    set tail [$bterm getNet]
+    set loads {}
+    foreach iterm [$tail getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+    set count 0
+    set start [reset_port_slack_ps $port]
+    set slack $start
+    while {$slack < $reset_port_margin_ps && $count < 40} {
+      set buffer [odb::dbInst_create $block $reset_master reset_delay_${port}_$count]
+      set net [odb::dbNet_create $block reset_delay_${port}_net_$count]
+      $buffer setLocation $load_x $load_y
+      $buffer setPlacementStatus PLACED
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $tail
+      [$buffer findITerm Y] connect $net
+      set tail $net
+      incr count
+      estimate_parasitics -placement
+      set slack [reset_port_slack_ps $port]
+    }
+    set line [format "shift reset %-10s %2d delay buffers, worst hold or removal slack %8.1f ps (%.1f ps before)" \
+      $port $count $slack $start]
+    puts $line
+    lappend lines $line
+  }
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  foreach port $reset_ports {
+    set line [format "shift reset %-10s legalized, worst hold or removal slack %8.1f ps" $port [reset_port_slack_ps $port]]
+    puts $line
+    lappend lines $line
+  }
   write_db $block_dir/4_cts.odb
   set report [open $block_dir/4_cts.rpt a]
   puts $report [join $lines "\n"]

@@ -87,10 +87,14 @@ if {!$repair} {
 # that the stage ends in bounded time; then hold. All read the extracted
 # parasitics.
 set original [placement_state]
+# Run7's ECO left one pin 1.9 ps over the 320 ps slew limit and setup
+# 0.7 ps short, each read again by sign-off's own extraction: slew and
+# capacitance are repaired with 5% to spare and setup with 3 ps, so that
+# the sign-off reading does not fall on the limit.
 global_route -start_incremental
-repair_design
-if {$setup_wns < 0} {
-  repair_timing -setup -repair_tns 20 -max_iterations 3000
+repair_design -slew_margin 5 -cap_margin 5
+if {$setup_wns < 3} {
+  repair_timing -setup -setup_margin 3 -repair_tns 20 -max_iterations 3000
 }
 # The block is signed off flat on extracted parasitics, with no top level to
 # lose hold to, so hold keeps 5 ps over the sign-off uncertainty here, not
@@ -163,9 +167,13 @@ foreach name [dict keys $changed_insts] {
     if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
     if {[dict exists $changed_insts [$other getName]]} continue
     incr neighbors
+    # A neighbor's clock net keeps its route, so that the tree's wiring
+    # stays as it was timed before the ECO (run7's sign-off found 11 clock
+    # pins at 261 ps of slew after its ECO; the cause is not yet traced). A
+    # clock pin left without access is handled below.
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       dict set changed [$net getName] $net
     }
   }

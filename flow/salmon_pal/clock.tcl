@@ -43,3 +43,11 @@ set port_register_spread_ps 30
 # Hold is repaired with 15 ps to spare: a block read flat at the top loses 4 to
 # 6 ps, and the two corners of one session mix slightly.
 set clock_hold_margin_ps 15
+
+# RESET PORTS IN SHIFT
+# Each reset port gets delay buffers until its paths' hold and removal slack
+# in shift reaches 40 ps at every corner at the tree stage. Routing took 19 ps
+# of the core-up stage's hold on run7, so the margin leaves about 20 ps.
+set reset_ports {rst_core_n rst_reg_n}
+set reset_port_delay_buffer BUFx2_ASAP7_75t_R
+set reset_port_margin_ps 40
