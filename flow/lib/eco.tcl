@@ -229,6 +229,50 @@ while {[catch {
 }
 set violations [drt::detailed_route_num_drvs]
 
+# VIOLATIONS LEFT
+# On run7 the ECO's route fell to 123 violations in five rounds and then
+# stalled for the other 25, clustered on a few nets. Once, the nets that
+# the router's report names lose their wires and are routed again on
+# their guides, with the rest of the block fixed around them.
+set retry_line "detailed route retry: not needed"
+if {$violations > 0} {
+  set channel [open $block_dir/5_3_eco_drc.rpt r]
+  set drc_text [read $channel]
+  close $channel
+  set retry_nets {}
+  foreach {whole name} [regexp -all -inline -line {net:(\S+)} $drc_text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set retry_nets [$net getName] $net
+  }
+  file copy -force $block_dir/5_3_eco_drc.rpt $block_dir/5_3_eco_drc_first.rpt
+}
+if {$violations > 0 && ![dict size $retry_nets]} {
+  set retry_line "detailed route retry: left out, the report names no signal net in $violations violations"
+} elseif {$violations > 0} {
+  global_route -start_incremental
+  foreach net [dict values $retry_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set first_violations $violations
+  detailed_route \
+    -output_drc $block_dir/5_3_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter $route_iterations \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set retry_line [format "detailed route retry: %d nets named in %d violations routed again, %d violations left" \
+    [dict size $retry_nets] $first_violations $violations]
+  puts "eco: $retry_line"
+}
+
 # The database is written before the extraction below drops its patches.
 write_db $block_dir/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
@@ -238,6 +282,7 @@ puts "eco: [timing_line {after the ECO, extracted} $after]"
 puts $report [format "%d cells new, resized or moved, %d removed, %d nets rerouted" \
   $changed_cells $removed_cells [dict size $changed]]
 puts $report [timing_line "after the ECO" $after]
+puts $report $retry_line
 puts $report "detailed route: $violations violations, [expr {[clock seconds] - $start_time}] s"
 close $report
 
