@@ -46,8 +46,11 @@ set clock_hold_margin_ps 15
 
 # RESET PORTS IN SHIFT
 # Each reset port gets delay buffers until its paths' hold and removal slack
-# in shift reaches 40 ps at every corner at the tree stage. Routing took 19 ps
-# of the core-up stage's hold on run7, so the margin leaves about 20 ps.
+# in shift reaches 80 ps at every corner at the tree stage. On the same tree,
+# rst_core_n's worst such slack read +20.8 ps here and -30.4 ps (removal at
+# u_core_reset's first stage) at run7's sign-off: 51 ps lost between the
+# tree and the extracted, routed block, not yet traced. 80 ps leaves about
+# 30 ps over that loss.
 set reset_ports {rst_core_n rst_reg_n}
 set reset_port_delay_buffer BUFx2_ASAP7_75t_R
-set reset_port_margin_ps 40
+set reset_port_margin_ps 80
