@@ -59,6 +59,161 @@ proc overflow_count {report} {
   return $count
 }
 
+# CLOCK SINKS
+# On run7's tree (rebuilt identically for run8) the tree builder left a
+# register on a branch net of act_cost's gated tree, 65 um from its BUFx12f
+# beside eight leaf buffers. The pin read 286 ps of slew at SS on this
+# stage's estimate and 261 ps at TT at run7's sign-off, against the 60 ps
+# clock slew limit. Such a register is moved to the nearest leaf buffer on
+# its net, which lies closer and gives it about the same arrival. Then a
+# leaf with only some registers over $clock_sink_slew_ps at SS on the
+# routed estimate gives those a buffer of their own, and a leaf still over
+# gets the next stronger clock buffer, for up to three rounds. Each change
+# is printed in the stage log.
+proc repair_clock_sinks {} {
+  global clock_sink_slew_ps tech_clock_buffers
+  set block [ord::get_db_block]
+  set moved 0
+  set split 0
+  set resized 0
+  # Parasitics are estimated only outside an incremental global route.
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -global_routing
+    set worst {}
+    foreach pin [sta::all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      set name [[[sta::sta_to_db_pin $pin] getNet] getName]
+      if {![dict exists $worst $name] || $slew > [dict get $worst $name]} {
+        dict set worst $name $slew
+      }
+    }
+    global_route -start_incremental
+    set changed 0
+    if {$round == 0} {
+      incr changed [move_branch_registers]
+      set moved $changed
+    } elseif {$round == 1} {
+      incr changed [split_far_registers $clock_sink_slew_ps]
+      set split $changed
+    } else {
+      dict for {name slew} $worst {
+        if {$slew <= $clock_sink_slew_ps} continue
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        set index [lsearch -exact $tech_clock_buffers [[$driver getMaster] getName]]
+        if {$index < 0 || $index + 1 >= [llength $tech_clock_buffers]} {
+          puts [format "grt: leaf %s at %.1f ps, driver %s not resized" $name $slew [[$driver getMaster] getName]]
+          continue
+        }
+        set master [lindex $tech_clock_buffers [expr {$index + 1}]]
+        replace_cell [$driver getName] $master
+        puts [format "grt: leaf %s at %.1f ps, %s now %s" $name $slew [$driver getName] $master]
+        incr resized
+        incr changed
+      }
+    }
+    if {$changed} {
+      detailed_placement
+    }
+    global_route -end_incremental
+    if {$round > 1 && !$changed} break
+  }
+  puts "grt: clock sinks: $moved registers moved to leaves, $split leaves split, $resized leaf buffers resized"
+}
+
+# A leaf whose registers over the limit are only part of its load has
+# sinks far from its buffer (on run7's tree, seven of one east leaf's
+# twenty lay 30 um away, at 90 ps even with the buffer at BUFx16f). Those registers get a buffer of their
+# own, of the leaf's master, at their centroid and fed from the leaf's
+# input net, so that their arrival stays near the leaf's.
+proc split_far_registers {limit_ps} {
+  set block [ord::get_db_block]
+  set far {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend far [[$iterm getNet] getName] $iterm
+  }
+  set split 0
+  dict for {name iterms} $far {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[llength $iterms] >= $loads} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split]
+    set output [odb::dbNet_create $block clknet_split_$split]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "grt: %d of %d registers on %s split to %s" [llength $iterms] $loads $name [$buffer getName]]
+    incr split
+  }
+  return $split
+}
+
+proc move_branch_registers {} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" &&
+              ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $leaves] || ![llength $registers]} continue
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set target [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $target
+      puts [format "grt: %s moved from branch %s to leaf %s" [[$iterm getInst] getName] [$net getName] [$target getName]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # REPAIR WITH ROUTED ESTIMATES
 # Only on a clean global route: on run4's congested one (1,435 overflowed
 # edges) the incremental reroute after repair_design's 157 buffers had not
@@ -70,6 +225,10 @@ if {![overflow_count $congestion_report]} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
+  # The clock sink repair edits the database outside the resizer, which
+  # leaves the resizer's parasitics state invalid (EST-0104 in a
+  # repair_design after it), so it comes last.
+  repair_clock_sinks
   check_placement
 }
 

@@ -54,3 +54,9 @@ set clock_hold_margin_ps 15
 set reset_ports {rst_core_n rst_reg_n}
 set reset_port_delay_buffer BUFx2_ASAP7_75t_R
 set reset_port_margin_ps 80
+
+# CLOCK SINK SLEW AT GLOBAL ROUTE
+# Leaves whose worst register pin is over 75 ps at SS on the global route
+# estimate get a stronger buffer. On run7 the clock pins that sign-off found
+# over the 60 ps limit at TT read about 100 ps and more at this stage.
+set clock_sink_slew_ps 75
