@@ -56,7 +56,9 @@ set reset_port_delay_buffer BUFx2_ASAP7_75t_R
 set reset_port_margin_ps 80
 
 # CLOCK SINK SLEW AT GLOBAL ROUTE
-# Leaves whose worst register pin is over 75 ps at SS on the global route
-# estimate get a stronger buffer. On run7 the clock pins that sign-off found
-# over the 60 ps limit at TT read about 100 ps and more at this stage.
-set clock_sink_slew_ps 75
+# Every register clock pin is held to the sign-off limit of 60 ps, at SS on
+# the global route estimate, where slews read higher than at TT. Run7's
+# sign-off found 11 pins over 60 ps at TT; on its tree at this stage the
+# pins known to be among them read 90 to 286 ps, and two leaves at 69 and
+# 73 ps may have held the rest.
+set clock_sink_slew_ps 60
