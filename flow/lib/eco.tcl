@@ -5,12 +5,28 @@ source flow/lib/common.tcl
 set block_dir $::env(BLOCK_DIR)
 set start_time [clock seconds]
 
+# ROUNDS
+# Round 1 repairs the routed database (5_route.odb) into 5_3_eco.odb. Round
+# 2 (ECO_ROUND=2) repairs 5_3_eco.odb into 5_4_eco.odb, reading round 1's
+# extraction of it; it repairs only if that extraction still shows a setup
+# or hold miss, and otherwise keeps the database as it is.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set eco_input $block_dir/5_route.odb
+  set eco_name 5_3_eco
+} elseif {$eco_round == 2} {
+  set eco_input $block_dir/5_3_eco.odb
+  set eco_name 5_4_eco
+} else {
+  error "eco: no round $eco_round"
+}
+
 # EXTRACTION SESSION
 # extract_parasitics drops the router's patches from the database it runs
 # on, so the routed database is extracted in a session of its own, and the
 # repair session reads only its SPEF.
 if {[info exists ::env(ECO_SPEF)]} {
-  read_db $block_dir/5_route.odb
+  read_db $eco_input
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
   write_spef $::env(ECO_SPEF)
@@ -18,7 +34,7 @@ if {[info exists ::env(ECO_SPEF)]} {
 }
 
 # DATABASE AND VIEWS
-read_db $block_dir/5_route.odb
+read_db $eco_input
 read_libraries
 set ::clock_tree_built 1
 read_constraints global_route
@@ -43,12 +59,20 @@ proc timing_line {label figures} {
   return [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label {*}$figures]
 }
 
-set before_spef $block_dir/5_3_eco_before.spef
-file delete $before_spef
-exec env ECO_SPEF=$before_spef openroad -no_splash -threads $::env(THREADS) -exit flow/lib/eco.tcl \
-  >& $block_dir/logs/5_3_eco_extract.log
-if {![file exists $before_spef]} {
-  error "eco: the extraction session wrote no $before_spef, see $block_dir/logs/5_3_eco_extract.log"
+if {$eco_round == 1} {
+  set before_spef $block_dir/5_3_eco_before.spef
+  file delete $before_spef
+  exec env ECO_SPEF=$before_spef openroad -no_splash -threads $::env(THREADS) -exit flow/lib/eco.tcl \
+    >& $block_dir/logs/5_3_eco_extract.log
+  if {![file exists $before_spef]} {
+    error "eco: the extraction session wrote no $before_spef, see $block_dir/logs/5_3_eco_extract.log"
+  }
+} else {
+  # Round 1 extracted its database right after writing it.
+  set before_spef $block_dir/5_3_eco_after.spef
+  if {![file exists $before_spef]} {
+    error "eco: no extraction of $eco_input ($before_spef)"
+  }
 }
 foreach corner {SS FF} {
   read_spef -corner $corner $before_spef
@@ -66,7 +90,7 @@ proc placement_state {} {
   return $state
 }
 
-set report [open $block_dir/5_3_eco.rpt w]
+set report [open $block_dir/$eco_name.rpt w]
 puts $report [timing_line "before the ECO" $before]
 
 # ECO_REPAIR=0 keeps the routed database as it is, for a pass that must
@@ -76,7 +100,14 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}
 if {!$repair} {
   puts $report "repair left out (ECO_REPAIR=0), the routed database is kept"
   close $report
-  write_db $block_dir/5_3_eco.odb
+  write_db $block_dir/$eco_name.odb
+  exit
+}
+if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= 0} {
+  puts $report "round $eco_round: no setup or hold miss left, the database is kept"
+  close $report
+  write_db $block_dir/$eco_name.odb
+  file copy -force $before_spef $block_dir/${eco_name}_after.spef
   exit
 }
 
@@ -201,13 +232,13 @@ if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
 set attempts 0
 while {[catch {
   detailed_route \
-    -output_drc $block_dir/5_3_eco_drc.rpt \
+    -output_drc $block_dir/${eco_name}_drc.rpt \
     -drc_report_iter_step 5 \
     -droute_end_iter $route_iterations \
     -verbose 1
 } message]} {
   incr attempts
-  set log [open $block_dir/logs/5_3_eco.log r]
+  set log [open $block_dir/logs/$eco_name.log r]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
   close $log
   if {$attempts > 3 || ![llength $pins]} {
@@ -236,7 +267,7 @@ set violations [drt::detailed_route_num_drvs]
 # their guides, with the rest of the block fixed around them.
 set retry_line "detailed route retry: not needed"
 if {$violations > 0} {
-  set channel [open $block_dir/5_3_eco_drc.rpt r]
+  set channel [open $block_dir/${eco_name}_drc.rpt r]
   set drc_text [read $channel]
   close $channel
   set retry_nets {}
@@ -248,7 +279,7 @@ if {$violations > 0} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set retry_nets [$net getName] $net
   }
-  file copy -force $block_dir/5_3_eco_drc.rpt $block_dir/5_3_eco_drc_first.rpt
+  file copy -force $block_dir/${eco_name}_drc.rpt $block_dir/${eco_name}_drc_first.rpt
 }
 if {$violations > 0 && ![dict size $retry_nets]} {
   set retry_line "detailed route retry: left out, the report names no signal net in $violations violations"
@@ -263,7 +294,7 @@ if {$violations > 0 && ![dict size $retry_nets]} {
   global_route -end_incremental
   set first_violations $violations
   detailed_route \
-    -output_drc $block_dir/5_3_eco_drc.rpt \
+    -output_drc $block_dir/${eco_name}_drc.rpt \
     -drc_report_iter_step 5 \
     -droute_end_iter $route_iterations \
     -verbose 1
@@ -274,9 +305,9 @@ if {$violations > 0 && ![dict size $retry_nets]} {
 }
 
 # The database is written before the extraction below drops its patches.
-write_db $block_dir/5_3_eco.odb
+write_db $block_dir/$eco_name.odb
 define_process_corner -ext_model_index 0 X
-read_extracted_parasitics $block_dir/5_3_eco_after.spef
+read_extracted_parasitics $block_dir/${eco_name}_after.spef
 set after [timing_figures]
 puts "eco: [timing_line {after the ECO, extracted} $after]"
 puts $report [format "%d cells new, resized or moved, %d removed, %d nets rerouted" \
@@ -286,5 +317,5 @@ puts $report $retry_line
 puts $report "detailed route: $violations violations, [expr {[clock seconds] - $start_time}] s"
 close $report
 
-puts "eco: $violations routing violations, see $block_dir/5_3_eco_drc.rpt"
+puts "eco: $violations routing violations, see $block_dir/${eco_name}_drc.rpt"
 
