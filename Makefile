@@ -34,7 +34,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gplace place cts grt route eco eco2 finish signoff ci-flow cases test tech FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 finish signoff ci-flow cases test tech FORCE
 
 all: place
 
@@ -159,13 +159,26 @@ $(BLOCK_DIR)/5_4_eco.odb: $(STAMPS)/eco2
 	@mkdir -p $(LOGS)
 	ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
+# THIRD ECO ROUND, SHIFT MODE
+eco3: $(BLOCK_DIR)/5_5_eco.odb
+
+ECO3_INPUTS = $(BLOCK_DIR)/5_4_eco.odb $(BLOCK_DIR)/5_4_eco_after.spef flow/lib/eco.tcl flow/lib/common.tcl \
+  flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
+
+$(STAMPS)/eco3: $(BLOCK_DIR)/5_4_eco.odb FORCE
+	$(call stamp,$(ECO3_INPUTS),openroad -version; echo eco_repair $(ECO_REPAIR); echo eco_route_iterations $(ECO_ROUTE_ITERATIONS))
+
+$(BLOCK_DIR)/5_5_eco.odb: $(STAMPS)/eco3
+	@mkdir -p $(LOGS)
+	ECO_ROUND=3 $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_5_eco.log
+
 # FINAL DATABASE, GDS AND HAND-OFF VIEWS
 finish: $(BLOCK_DIR)/6_final.gds
 
-FINISH_INPUTS = $(BLOCK_DIR)/5_4_eco.odb flow/lib/finish.tcl flow/lib/common.tcl \
+FINISH_INPUTS = $(BLOCK_DIR)/5_5_eco.odb flow/lib/finish.tcl flow/lib/common.tcl \
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(CONSTRAINTS)
 
-$(STAMPS)/finish: $(BLOCK_DIR)/5_4_eco.odb FORCE
+$(STAMPS)/finish: $(BLOCK_DIR)/5_5_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),openroad -version)
 
 $(BLOCK_DIR)/6_final.gds: $(STAMPS)/finish

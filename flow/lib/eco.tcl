@@ -9,14 +9,23 @@ set start_time [clock seconds]
 # Round 1 repairs the routed database (5_route.odb) into 5_3_eco.odb. Round
 # 2 (ECO_ROUND=2) repairs 5_3_eco.odb into 5_4_eco.odb, reading round 1's
 # extraction of it; it repairs only if that extraction still shows a setup
-# or hold miss, and otherwise keeps the database as it is.
+# or hold miss, and otherwise keeps the database as it is. Both time the
+# functional mode. Round 3 (ECO_ROUND=3) does the same on 5_4_eco.odb into
+# 5_5_eco.odb with the shift mode's constraints alone, whose hold the
+# functional rounds do not time: inputs at the tester's mean arrival and
+# paths across the two trees.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_mode func
 if {$eco_round == 1} {
   set eco_input $block_dir/5_route.odb
   set eco_name 5_3_eco
 } elseif {$eco_round == 2} {
   set eco_input $block_dir/5_3_eco.odb
   set eco_name 5_4_eco
+} elseif {$eco_round == 3} {
+  set eco_input $block_dir/5_4_eco.odb
+  set eco_name 5_5_eco
+  set eco_mode shift
 } else {
   error "eco: no round $eco_round"
 }
@@ -37,7 +46,12 @@ if {[info exists ::env(ECO_SPEF)]} {
 read_db $eco_input
 read_libraries
 set ::clock_tree_built 1
-read_constraints global_route
+if {$eco_mode eq "shift"} {
+  set ::flow_setup_margin_ps 0
+  read_sdc constraints/shift.sdc
+} else {
+  read_constraints global_route
+}
 source $tech_rc_script
 set_dont_use $tech_dont_use
 set block [ord::get_db_block]
@@ -68,8 +82,8 @@ if {$eco_round == 1} {
     error "eco: the extraction session wrote no $before_spef, see $block_dir/logs/5_3_eco_extract.log"
   }
 } else {
-  # Round 1 extracted its database right after writing it.
-  set before_spef $block_dir/5_3_eco_after.spef
+  # The round before extracted its database right after writing it.
+  set before_spef [file rootname $eco_input]_after.spef
   if {![file exists $before_spef]} {
     error "eco: no extraction of $eco_input ($before_spef)"
   }
@@ -91,6 +105,7 @@ proc placement_state {} {
 }
 
 set report [open $block_dir/$eco_name.rpt w]
+puts $report "round $eco_round, $eco_mode mode"
 puts $report [timing_line "before the ECO" $before]
 
 # ECO_REPAIR=0 keeps the routed database as it is, for a pass that must
@@ -103,7 +118,13 @@ if {!$repair} {
   write_db $block_dir/$eco_name.odb
   exit
 }
-if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= 0} {
+# The shift mode's tester arrival is one reference pin for all corners in a
+# session that loads two: on run8 it sat 12 ps later at FF than the pin that
+# sign-off, one corner at a time, takes, so reg_addr[2]'s shift hold read
+# +6.4 ps here and -4.4 ps at sign-off. The shift round keeps the tree
+# stage's 15 ps of hold margin for that.
+set eco_hold_margin_ps [expr {$eco_mode eq "shift" ? $clock_hold_margin_ps : 5}]
+if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_margin_ps} {
   puts $report "round $eco_round: no setup or hold miss left, the database is kept"
   close $report
   write_db $block_dir/$eco_name.odb
@@ -128,11 +149,11 @@ if {$setup_wns < 3} {
   repair_timing -setup -setup_margin 3 -repair_tns 20 -max_iterations 3000
 }
 # The block is signed off flat on extracted parasitics, with no top level to
-# lose hold to, so hold keeps 5 ps over the sign-off uncertainty here, not
-# the tree stage's 15 ps, which also allows for the routes to come. On
+# lose hold to, so the functional rounds keep 5 ps of hold over the sign-off
+# uncertainty, not the tree stage's 15 ps, which also allows for the routes
+# to come (the shift round's 15 ps is explained above). On
 # run6's routed database the 15 ps margin took 1,088 hold buffers, and their
 # neighbors' routes with them.
-set eco_hold_margin_ps 5
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
 # Cells that the repair left alone are locked while the new and resized

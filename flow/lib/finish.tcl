@@ -24,7 +24,7 @@ if {[info exists ::env(FINISH_CORNER)]} {
 }
 
 # DATABASE AND VIEWS
-read_db $block_dir/5_4_eco.odb
+read_db $block_dir/5_5_eco.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints global_route
