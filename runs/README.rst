@@ -311,6 +311,56 @@ A record of each run that decided something follows the table.
      - 
      - 123
      - 229 hold buffers; GDS and views written, see run7.rst
+   * - run8
+     - 84510ec, rebuilt from a clean build
+     - 8
+     - placement
+     - -3.1
+     - -0.01
+     - 
+     - 0 (estimate)
+     - 
+     - 53% of the core, identical to run7
+   * - run8
+     - f3d158f, reset chains in shift
+     - 8
+     - clock tree, repaired
+     - -2.9
+     - -0.01
+     - -6.1 SS, +3.9 FF; shift +27.3 SS, resets +86.2
+     - 
+     - 
+     - run7's tree plus 11 reset delay buffers
+   * - run8
+     - a2f641e, clock sink repair
+     - 8
+     - global route
+     - -60.4
+     - 
+     - -33.0
+     - 0
+     - 
+     - 2 registers moved, 6 leaves split, 4 leaves resized
+   * - run8
+     - a2f641e
+     - 8
+     - detailed route
+     - -25.1 extracted
+     - -0.10
+     - -22.8
+     - 
+     - 0
+     - 743,023 um of wire, 35 min at 10 threads
+   * - run8
+     - a2f641e, 54747c5
+     - 8
+     - ECO rounds 1 and 2, finish, sign-off
+     - +3.2
+     - 0
+     - +6.9 SS, +5.0 FF (func); shift -4.4 FF at reg_addr[2]
+     - 
+     - 0
+     - 394 + 7 hold buffers; sign-off fails shift hold only, see run8.rst
 
 Records
 -------
@@ -330,3 +380,6 @@ Records
   overflow and in detail with no violation.
 * ``run7.rst``: the first pass to GDS and a whole sign-off run, with the
   shift fixes in the clock tree stage.
+* ``run8.rst``: reset delay chains in shift, clock sink repair at global
+  route and ECO rounds in both modes take the block from run7's misses to
+  FINAL.
