@@ -361,6 +361,16 @@ A record of each run that decided something follows the table.
      - 
      - 0
      - 394 + 7 hold buffers; sign-off fails shift hold only, see run8.rst
+   * - run8
+     - 643b9da
+     - 8
+     - ECO round 3 (shift), finish, sign-off
+     - +3.2
+     - 0
+     - +3.9 (sign-off, all modes and corners)
+     - 
+     - 0
+     - 46 cells changed; SIGNOFF OPEN, only mutants open, see run8.rst
 
 Records
 -------
@@ -382,4 +392,4 @@ Records
   shift fixes in the clock tree stage.
 * ``run8.rst``: reset delay chains in shift, clock sink repair at global
   route and ECO rounds in both modes take the block from run7's misses to
-  FINAL.
+  SIGNOFF OPEN with only mutants open.

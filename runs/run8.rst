@@ -164,3 +164,52 @@ target: the spread of single nets around the estimate, not its bias, is
 what misses, so the fit was not taken into the flow. The cause of the
 spread (coupling that the estimate leaves out, or route lengths that
 differ between global and detailed routing) was not looked into.
+
+ECO round 3 and the final sign-off
+----------------------------------
+
+``make eco3 THREADS=12`` (27 minutes) at 643b9da, on round 2's database
+with the shift constraints alone::
+
+   before the ECO: setup WNS 4822.8 ps TNS 0.0 ps, hold WNS 6.4 ps TNS 0.0 ps
+   46 cells new, resized or moved, 317 nets rerouted
+   after the ECO: setup WNS 4822.9 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+   detailed route: 0 violations, 1214 s
+
+``make finish THREADS=12`` then read the functional mode unchanged (SS
+setup +3.2 ps, hold +6.9 ps; FF hold +5.0 ps). The whole sign-off run
+(``signoff run signoff/salmon_pal.toml -j 10 --record``, 1,100 s) on that
+database, with run7's pending rows for the items now met taken out::
+
+   SIGNOFF OPEN salmon_pal (not signed off): 27 passed; open: mutants
+   setup/func/SS      +3.15 ps, u_cluster32.stage1_pixels[1] to g_entry[4].match_registered[0]
+   hold/shift/FF      +4.7 ps, scan_in[11] to g_originals[0].u_originals.rdata[3] SI
+   hold/shift/TT      +7.9 ps, reg_addr[3] to u_reg_port.cmd_addr[3]
+   removal/shift/FF   +32.1 ps, rst_reg_n to u_reg_reset.stage2
+   clock slew/TT      49.7 ps at most (limit 60), 0 of 10,472 pins over
+   signal slew/SS     301.1 ps at most (limit 320), 0 pins over
+   hold (figure)      +3.9 ps; wire 742,550 um; power 57.7 mW
+
+drc, lvs, routing, equivalence, gate-level simulation on the synthesis and
+final netlists, crossings, IR drop, power and coverage pass. The only open
+item is mutants (24 of 30 caught, 26 needed), on the pending list with its
+reading of the six survivors. The own checks on the final database
+(``THREADS=4 scripts/own_checks.sh``, beside the sign-off run)::
+
+   PASS scan shift: 16 chains of 654 to 655 flops, 911 shift cycles, at least 256 bits out of each chain, none wrong
+   PASS scan balance: 16 chains of 654 to 655 flops, spread 0.2% (limit 10%), 10467 of 10467 scan flops chained
+   PASS SLVT share: 0 of 100593 cells, 0.0% (limit 28%)
+   FAIL net capacitance correlation: 53.5% of 7579 routed nets over 30 um within 10% of extracted, worst layer M5 30.6% of 602
+   FAIL slack correlation: 2 of 3 pre-route stages within 0 to 50 ps below the routed WNS 3.2 ps and median 51.7 ps
+        place -3.1 ps, tree -2.9 ps: ok; global route -60.4 ps: 63.6 ps pessimistic
+   PASS reset X check: 0 errors, 0 unknown state items, 35 reset cycles, 67 east words
+
+The routed layout is ``run8_gds.png`` (drawn by ``scripts/gds_image.py``
+with the platform's layer properties; the power grid on M8 and M9 covers
+most of it) and the global route congestion ``run8_grt_congestion.png``.
+
+Open after run8: mutants (24 of 30), the net capacitance correlation and
+global route's slack pessimism, both in the pending list, and the cell
+count (88,108 against about 50,000). Not traced: the 40 to 51 ps that the
+shift reset paths lose between the tree stage and routing, and why the
+tree builder leaves registers on branch nets.

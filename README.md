@@ -8,39 +8,39 @@ Hadamard cost, and sends east either the palette decision with palettes and
 indices or the residuals of the cheaper domain. It is one flat level,
 `salmon_pal`, on ASAP7 at 1.0 GHz, with 11 SRAM macros.
 
-![salmon_pal GDS, run7](runs/run7_gds.png)
+![salmon_pal GDS, run8](runs/run8_gds.png)
 
-The block is **not signed off**. Run7 (26afe97) took it from the frozen
-RTL to a routed database, GDS, netlist, SPEF, LEF and Liberty, and ran a
-whole `signoff run`, whose verdict is SIGNOFF FAIL: 24 checks pass, among
-them drc, lvs, routing, equivalence, gate-level simulation, crossings and
-IR drop. Slack misses by 0.7 ps of setup in func and by 30.4 ps of removal
-at rst_core_n in shift. Eleven clock pins in act_cost are over the clock
-slew limit (261.4 ps against 60 ps), one signal pin is 1.9 ps over its
-slew limit, and mutants stay open at 24 of 30. The net capacitance and
-pre-route slack correlation targets are missed. Every miss stands in
-`signoff/pending`.
+The block is **not signed off**: its sign-off verdict is SIGNOFF OPEN,
+with mutants the only open item. Run8 (643b9da) took the frozen RTL to a
+routed database, GDS, netlist, SPEF, LEF and Liberty, and its whole
+`signoff run` passed 27 checks: timing in both modes at SS, TT and FF
+(setup +3.15 ps in func at SS, shift hold +4.7 ps at FF, removal
++32.1 ps), clock slew (49.7 ps against 60 ps), signal slew, drc, lvs,
+routing, equivalence, gate-level simulation, crossings and IR drop.
+Mutants stay open at 24 of 30 caught (26 needed). The cell target, the
+net capacitance correlation and global route's slack pessimism are missed.
+Every miss stands in `signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core_clk at SS, placed, ideal clock | WNS of -50 ps or better before the tree | -29.7 ps (TNS -0.08 ns) with the flow's 40 ps placement margin added to the 30 ps uncertainty | run4 placement, 27f4361 |
-| core_clk after the clock tree, placement estimate | 0 ps | setup -2.9 ps (TNS -6.0 ps) at SS with the 15 ps tree margin; hold -6.1 ps at SS, +3.9 ps at FF | run7 tree stage, 26afe97; missed |
-| global routing | no overflow | 0 overflow, 22.5% of the resource used | run7 global route, 26afe97 |
-| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup -0.7 ps at SS (func); hold met in func; shift removal -30.4 ps and hold -3.6 ps at rst_core_n | run7 sign-off run, 26afe97; missed |
-| port registers against the mean clock arrival | within 30 ps | core_clk -26.2 to +9.8 ps at SS, -11.3 to +15.0 ps at FF; reg_clk within 5.1 ps | run7 tree stage, 26afe97 |
+| core_clk after the clock tree, placement estimate | 0 ps | setup -2.9 ps (TNS -6.0 ps) at SS with the 15 ps tree margin; hold -6.1 ps at SS, +3.9 ps at FF; shift hold +27.3 ps, reset inputs +86.2 ps | run8 tree stage, f3d158f (equal to run7's); missed at this stage, met after routing |
+| global routing | no overflow | 0 overflow; worst register clock pin 60.5 ps at SS on the estimate after the clock sink repair | run8 global route, a2f641e |
+| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +3.15 ps at SS (func); hold +3.9 ps over all modes and corners; shift hold +4.7 ps at FF; removal +32.1 ps at FF; clock slew 49.7 ps (limit 60) | run8 sign-off run, 643b9da; met |
+| port registers against the mean clock arrival | within 30 ps | core_clk -26.2 to +9.8 ps at SS, -11.3 to +15.0 ps at FF; reg_clk within 5.1 ps | run8 tree stage, f3d158f; measured before the global route stage's clock sink repair, which split two east leaves, and not after it |
 | first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | `signoff --only design,bench` at cfbdfea |
 | throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | the same bench run, workload |
-| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 7 behind a lockup latch; the shift simulation passes on the final netlist (911 shift cycles) | run7 final netlist, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
+| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 7 behind a lockup latch; the shift simulation passes on the final netlist (911 shift cycles) | run8 final netlist, 643b9da, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
 | outline and starting utilization | 2:1, 52% | 289.44 x 144.72 um die, 52.0% | run4 floorplan, 27f4361 |
-| SLVT share | at most 28% of cells | 0 of 104,583 cells: the Vt plan leaves SLVT out | run4 tree stage, `scripts/slvt_share.tcl` |
+| SLVT share | at most 28% of cells | 0 of 100,593 cells: the Vt plan leaves SLVT out | run8 final database, 643b9da, `scripts/slvt_share.tcl` |
 | no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 0 unknown items | `scripts/reset_x_check.sh` at 77e2edd, the frozen RTL |
 | cells | about 50,000 | 88,108 (81,833 without buffers and ties) at COLUMNS 8 | run4 synthesis, 27f4361; missed, see below |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
-| static IR drop | 3% per rail | ir check passes (SRAM power as stated in the limits, so an estimate) | run7 sign-off run, 26afe97 |
-| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 53.7% of 7,592 nets, worst layer M5 at 30.6% | run7, `scripts/net_cap_correlation.tcl`; missed |
-| pre-route slack correlation | no more optimistic than routed, within 50 ps | placement and tree stage within bounds; global route 59.7 ps pessimistic | run7, `scripts/slack_correlation.tcl`; missed |
+| static IR drop | 3% per rail | ir check passes (SRAM power as stated in the limits, so an estimate) | run8 sign-off run, 643b9da |
+| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 53.5% of 7,579 nets, worst layer M5 at 30.6%; a per-layer fit reached only 55.2% | run8, 643b9da, `scripts/net_cap_correlation.tcl`; missed |
+| pre-route slack correlation | no more optimistic than routed, within 50 ps | placement and tree stage within bounds; global route 63.6 ps pessimistic | run8, 643b9da, `scripts/slack_correlation.tcl`; missed |
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | `make test` on a clean clone at 51ce699 (the frozen RTL), as at 474dbce; listed in `signoff/pending` |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.20% of branches | `signoff --only coverage` at 5ea8f75 (the frozen RTL), and in CI |
 
