@@ -1,5 +1,5 @@
-Run8: reset delay in shift, clock sink repair at global route, two ECO rounds
-============================================================================
+Run8: reset delay in shift, clock sink repair at global route, three ECO rounds
+==============================================================================
 
 Run8 rebuilt every stage from a clean build folder (the machine had been
 replaced again) and carried the fixes for run7's sign-off misses. Synthesis,
@@ -7,16 +7,19 @@ floorplan and placement ran at 84510ec, whose inputs to those stages equal
 run7's; the tree stage's functional session with the scripts of 0cdef1b
 and its shift session again with those of f3d158f (the reset chain's
 80 ps target); global routing, detailed routing and the first ECO round at
-a2f641e; the second ECO round at 54747c5. Commands: ``make place THREADS=5``, ``make cts THREADS=6``, ``make grt
-THREADS=8``, ``make route THREADS=10``, ``make eco THREADS=12``, ``make eco2
-THREADS=12``, ``make finish THREADS=8``.
+a2f641e; the second ECO round at 54747c5; the third ECO round, the
+finish stage and the final sign-off at 643b9da. Commands: ``make place
+THREADS=5``, ``make cts THREADS=6``, ``make grt THREADS=8``, ``make route
+THREADS=10``, ``make eco THREADS=12``, ``make eco2 THREADS=12``, ``make
+eco3 THREADS=12``, ``make finish THREADS=12``.
 
-The shift session of the tree stage and the first ECO round's stamp were
-each brought up to date by hand after a change that left their behaviour
-as it was (the reset target, read only by the shift session, and the ECO's
-round parameters, whose round 1 is the old stage): the shift session was run
-alone on the unchanged functional tree database, and the stamps were
-rewritten with the stage's own recipe. A clean rebuild runs the same steps.
+The shift session of the tree stage and the first two ECO rounds' stamps
+were brought up to date by hand after changes that left what those stages
+did on this run as it was (the reset target, read only by the shift
+session; the ECO's round parameters, of which rounds 1 and 2 took the same
+path on their inputs): the shift session was run alone on the unchanged
+functional tree database, and the stamps were rewritten with the stage's
+own recipe. A clean rebuild runs the same steps.
 
 Synthesis, placement and tree
 -----------------------------
@@ -43,7 +46,10 @@ stage read +20.8 ps, a loss of 51 ps that was not traced::
 
 On the routed, extracted database (before the ECO) the same paths read
 +47.4 ps (rst_core_n, removal at u_core_reset's first stage) and +42.8 ps
-(rst_reg_n) at FF: the tree-to-route loss was about 40 ps this time.
+(rst_reg_n) at FF: the tree-to-route loss was about 40 ps this time. Part
+of the gap to sign-off is the tester's reference pin, which the flow's
+two-corner sessions place about 12 ps later at FF than sign-off does (see
+the sign-off after round 2 below); the rest was not traced.
 
 Global routing and the clock sinks
 ----------------------------------
