@@ -212,7 +212,10 @@ reading of the six survivors. The own checks on the final database
 
 The routed layout is ``run8_gds.png`` (drawn by ``scripts/gds_image.py``
 with the platform's layer properties; the power grid on M8 and M9 covers
-most of it) and the global route congestion ``run8_grt_congestion.png``.
+most of it) and the global route congestion ``run8_grt_congestion.png``
+(drawn by the global route stage). Both were reduced for the repository
+with ImageMagick (``convert -resize 1000x -colors 128`` for the congestion
+map, ``convert -colors 128`` for the layout).
 
 Open after run8: mutants (24 of 30), the net capacitance correlation and
 global route's slack pessimism, both in the pending list, and the cell
