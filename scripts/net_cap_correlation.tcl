@@ -10,11 +10,67 @@ set required_share 0.90
 # Wire capacitance of each routed signal and clock net over 30 um: the global
 # route estimate from the set-up's per-layer RC, judged against extraction,
 # and the placement estimate beside it. A net counts under the layer that
-# holds most of its routed length.
+# holds most of its routed length. Three figures explain a miss without
+# deciding it: the routed wires' own lengths priced at the same per-layer RC
+# (what a perfect router estimate would give), the coupling share of the
+# extracted capacitance, and the global route estimate of the short nets
+# that the verdict leaves out.
 proc wire_caps {} {
   set caps {}
   foreach net [get_nets *] {
     dict set caps [[sta::sta_to_db_net $net] getName] [$net wire_capacitance [sta::cmd_scene] max]
+  }
+  return $caps
+}
+
+# Ground and coupling capacitance of the named nets in fF, summed from the
+# SPEF's *CAP sections. Names are matched with escapes removed on both sides.
+proc spef_coupling {spef wanted} {
+  set lookup {}
+  foreach name [dict keys $wanted] {
+    dict set lookup [string map {\\ {}} $name] $name
+  }
+  set channel [open $spef r]
+  set scale ""
+  set names {}
+  set caps {}
+  set net ""
+  set in_caps 0
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      if {[regexp {^\*D_NET (\S+)} $line -> key]} {
+        set name [string map {\\ {}} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
+        set net [expr {[dict exists $lookup $name] ? [dict get $lookup $name] : ""}]
+        set ground 0.0
+        set coupled 0.0
+        set in_caps 0
+      } elseif {$line eq "*CAP"} {
+        set in_caps [expr {$net ne ""}]
+      } elseif {[string match {\*RES*} $line] || [string match {\*CONN*} $line]} {
+        set in_caps 0
+      } elseif {$line eq "*END"} {
+        if {$net ne ""} {
+          dict set caps $net [list [expr {$scale * $ground}] [expr {$scale * $coupled}]]
+        }
+        set net ""
+        set in_caps 0
+      } elseif {[regexp {^(\*\d+) (\S+)$} $line -> key name]} {
+        dict set names $key $name
+      } elseif {[regexp {^\*C_UNIT (\S+) (PF|FF)$} $line -> value unit]} {
+        set scale [expr {$value * ($unit eq "PF" ? 1e3 : 1.0)}]
+      }
+    } elseif {$in_caps} {
+      set fields [split [string trim $line]]
+      if {[llength $fields] == 3} {
+        set ground [expr {$ground + [lindex $fields 2]}]
+      } elseif {[llength $fields] == 4} {
+        set coupled [expr {$coupled + [lindex $fields 3]}]
+      }
+    }
+  }
+  close $channel
+  if {$scale eq ""} {
+    error "no capacitance unit in $spef"
   }
   return $caps
 }
@@ -58,24 +114,38 @@ if {[catch {
       dict set layer_names [$layer getNumber] [$layer getName]
     }
   }
+  set layer_caps {}
+  foreach {line layer cap} [regexp -all -line -inline {^set_layer_rc -layer (\S+) .*-capacitance (\S+)} $rc_text] {
+    dict set layer_caps $layer $cap
+  }
+
   set routed {}
+  set geometry {}
+  set net_lengths {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
     set total 0
     set longest 0
     set number 0
+    set wire_cap 0.0
     foreach length [drt::route_layer_lengths [$net getWire]] {
       if {[dict exists $layer_names $number]} {
+        set name [dict get $layer_names $number]
         incr total $length
         if {$length > $longest} {
           set longest $length
-          set layer [dict get $layer_names $number]
+          set layer $name
+        }
+        if {[dict exists $layer_caps $name]} {
+          set wire_cap [expr {$wire_cap + [dict get $layer_caps $name] * $length / $micron}]
         }
       }
       incr number
     }
+    dict set net_lengths [$net getName] [expr {double($total) / $micron}]
     if {$total > $min_length_um * $micron} {
       dict set routed [$net getName] $layer
+      dict set geometry [$net getName] [sta::capacitance_ui_sta $wire_cap]
     }
   }
   if {![dict size $routed]} {
@@ -93,6 +163,10 @@ if {[catch {
   set global_route [wire_caps]
   estimate_parasitics -placement
   set placement [wire_caps]
+  set coupling [spef_coupling $spef $routed]
+  if {[dict size $coupling] < [dict size $routed] / 2} {
+    error "only [dict size $coupling] of [dict size $routed] long nets found in $spef"
+  }
 } message]} {
   puts "FAIL net capacitance correlation: $message"
   exit 1
@@ -100,18 +174,45 @@ if {[catch {
 
 # FIGURES
 set figures {}
+set topology {}
+set coupling_shares {}
+set coupling_per_um {}
+set short_sums {}
 dict for {name layer} $routed {
   set reference [expr {[dict exists $extracted $name] ? [dict get $extracted $name] : 0}]
   if {$reference <= 0} {
     puts "FAIL net capacitance correlation: $name has no extracted capacitance in $spef"
     exit 1
   }
-  foreach {estimate caps} [list global_route $global_route placement $placement] {
+  foreach {estimate caps} [list global_route $global_route placement $placement routed_wires $geometry] {
     set error [expr {[dict get $caps $name] / $reference - 1.0}]
     foreach group [list all $layer] {
       dict lappend figures $estimate,$group $error
     }
   }
+  set error [expr {[dict get $global_route $name] / [dict get $geometry $name] - 1.0}]
+  foreach group [list all $layer] {
+    dict lappend topology $group $error
+  }
+  if {[dict exists $coupling $name]} {
+    lassign [dict get $coupling $name] ground coupled
+    foreach group [list all $layer] {
+      dict lappend coupling_shares $group [expr {$coupled / ($ground + $coupled)}]
+      dict lappend coupling_per_um $group [expr {$coupled / [dict get $net_lengths $name]}]
+    }
+  }
+}
+
+# Short nets, by routed length, with the same global route estimate
+set bins {0 2 5 10 30}
+set short {}
+dict for {name length} $net_lengths {
+  if {$length >= $min_length_um} continue
+  set reference [expr {[dict exists $extracted $name] ? [dict get $extracted $name] : 0}]
+  if {$reference <= 0} continue
+  for {set index [expr {[llength $bins] - 2}]} {$index > 0 && $length < [lindex $bins $index]} {incr index -1} {}
+  dict lappend short $index [expr {[dict get $global_route $name] / $reference - 1.0}]
+  dict set short_sums $index [expr {([dict exists $short_sums $index] ? [dict get $short_sums $index] : 0.0) + [dict get $global_route $name] - $reference}]
 }
 
 proc summary {errors tolerance} {
@@ -130,13 +231,45 @@ proc summary {errors tolerance} {
 
 # REPORT
 set report [open $report_file w]
+set groups [concat all [lsort [lsort -unique [dict values $routed]]]]
+puts $report "estimate against extraction, routed nets over $min_length_um um"
 puts $report "estimate      layer   nets  within 10%   mean error  median error"
-foreach estimate {global_route placement} {
-  foreach group [concat all [lsort [lsort -unique [dict values $routed]]]] {
+foreach estimate {global_route placement routed_wires} {
+  foreach group $groups {
     lassign [summary [dict get $figures $estimate,$group] $tolerance] count share mean median
     puts $report [format "%-13s %-5s %6d  %8.1f%%  %+10.1f%%  %+11.1f%%" $estimate $group $count \
       [expr {100 * $share}] [expr {100 * $mean}] [expr {100 * $median}]]
   }
+}
+
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+puts $report ""
+puts $report "global route estimate against the routed wires at the same RC, and coupling in the extraction ([dict size $coupling] of [dict size $routed] nets found in the SPEF)"
+puts $report "layer   within 10%  median   coupling share p10/p50/p90   coupling fF/um p10/p50/p90"
+foreach group $groups {
+  lassign [summary [dict get $topology $group] $tolerance] count share mean median
+  set line [format "%-5s  %8.1f%%  %+6.1f%%" $group [expr {100 * $share}] [expr {100 * $median}]]
+  if {[dict exists $coupling_shares $group]} {
+    append line [format "   %5.0f%% %5.0f%% %5.0f%%         %6.3f %6.3f %6.3f" \
+      {*}[lmap fraction {0.1 0.5 0.9} {expr {100 * [quantile [dict get $coupling_shares $group] $fraction]}}] \
+      {*}[lmap fraction {0.1 0.5 0.9} {quantile [dict get $coupling_per_um $group] $fraction}]]
+  }
+  puts $report $line
+}
+
+puts $report ""
+puts $report "global route estimate of the nets under $min_length_um um"
+puts $report "length (um)    nets   error p10  median    p90   excess (fF)"
+for {set index 0} {$index < [llength $bins] - 1} {incr index} {
+  if {![dict exists $short $index]} continue
+  set errors [dict get $short $index]
+  puts $report [format "%4s to %-4s %7d  %+8.0f%% %+6.0f%% %+6.0f%%  %10.0f" [lindex $bins $index] [lindex $bins [expr {$index + 1}]] \
+    [llength $errors] {*}[lmap fraction {0.1 0.5 0.9} {expr {100 * [quantile $errors $fraction]}}] \
+    [expr {1e15 * [dict get $short_sums $index]}]]
 }
 close $report
 puts [exec cat $report_file]
