@@ -124,11 +124,29 @@ if {!$repair} {
 # +6.4 ps here and -4.4 ps at sign-off. The shift round keeps the tree
 # stage's 15 ps of hold margin for that.
 set eco_hold_margin_ps [expr {$eco_mode eq "shift" ? $clock_hold_margin_ps : 5}]
-if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_margin_ps} {
+
+# A round also routes again when the round before left routing violations.
+# On run9, round 1's router stopped on a pin without access (DRT-1231), and
+# its second and third routes in the same session stalled at 1,148
+# violations, while round 2's first route in a new session found 175 and
+# cleared them in two passes.
+set input_violations 0
+if {$eco_round > 1} {
+  set input_drc [file rootname $eco_input]_drc.rpt
+  if {![file exists $input_drc]} {
+    error "eco: no routing report of $eco_input ($input_drc)"
+  }
+  set channel [open $input_drc r]
+  set input_violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts $report "routing violations in the input: $input_violations"
+}
+if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_margin_ps && !$input_violations} {
   puts $report "round $eco_round: no setup or hold miss left, the database is kept"
   close $report
   write_db $block_dir/$eco_name.odb
   file copy -force $before_spef $block_dir/${eco_name}_after.spef
+  file copy -force $input_drc $block_dir/${eco_name}_drc.rpt
   exit
 }
 
