@@ -225,16 +225,23 @@ if {![overflow_count $congestion_report]} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
+
+  # Setup is repaired on the routed estimate, so that this stage's slack is
+  # the routed block's within the correlation window. On run8 the unrepaired
+  # stage read -60.4 ps against the routed block's -25.1 ps before its ECO,
+  # with 43 endpoints below zero.
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+
   # The clock sink repair edits the database outside the resizer, which
   # leaves the resizer's parasitics state invalid (EST-0104 in a
   # repair_design after it), so it comes last.
   repair_clock_sinks
   check_placement
 }
-
-# Setup is not repaired here: on the full-size block the pass took 25
-# minutes for 60 ps. It is repaired on the extracted routed database by the
-# ECO stage.
 
 # Hold was repaired at the tree stage and is not repaired here. A hold pass
 # on routed estimates showed no progress in 26 minutes on the full-size
