@@ -371,6 +371,36 @@ A record of each run that decided something follows the table.
      - 
      - 0
      - 46 cells changed; SIGNOFF OPEN, only mutants open, see run8.rst
+   * - run9
+     - 4276678, setup repair at global route, on run8's tree database
+     - 8
+     - global route
+     - -21.2
+     - 
+     - -33.0
+     - 0
+     - 
+     - 53 endpoints repaired (3 buffers, 77 cells resized), then run8's clock sink repair
+   * - run9
+     - 4276678
+     - 8
+     - detailed route
+     - -20.9 extracted
+     - -0.03
+     - -22.6
+     - 
+     - 0
+     - 743,027 um of wire, 33 min at 10 threads
+   * - run9
+     - 4276678
+     - 8
+     - ECO rounds 1 to 3, finish, sign-off
+     - +4.25 (sign-off)
+     - 0
+     - +3.6 (sign-off, all modes and corners)
+     - 
+     - 0
+     - round 1 left 1,148 routing violations, round 2 cleared them; SIGNOFF OPEN, only mutants open, see run9.rst
 
 Records
 -------
@@ -393,3 +423,6 @@ Records
 * ``run8.rst``: reset delay chains in shift, clock sink repair at global
   route and ECO rounds in both modes take the block from run7's misses to
   SIGNOFF OPEN with only mutants open.
+* ``run9.rst``: where the pre-route estimates part from extraction, and
+  setup repair at global route, which brings the slack correlation within
+  its bounds.

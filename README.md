@@ -8,18 +8,19 @@ Hadamard cost, and sends east either the palette decision with palettes and
 indices or the residuals of the cheaper domain. It is one flat level,
 `salmon_pal`, on ASAP7 at 1.0 GHz, with 11 SRAM macros.
 
-![salmon_pal GDS, run8](runs/run8_gds.png)
+![salmon_pal GDS, run9](runs/run9_gds.png)
 
 The block is **not signed off**: its sign-off verdict is SIGNOFF OPEN,
-with mutants the only open item. Run8 (643b9da) took the frozen RTL to a
-routed database, GDS, netlist, SPEF, LEF and Liberty, and its whole
-`signoff run` passed 27 checks: timing in both modes at SS, TT and FF
-(setup +3.15 ps in func at SS, shift hold +4.7 ps at FF, removal
-+32.1 ps), clock slew (49.7 ps against 60 ps), signal slew, drc, lvs,
-routing, equivalence, gate-level simulation, crossings and IR drop.
-Mutants stay open at 24 of 30 caught (26 needed). The cell target, the
-net capacitance correlation and global route's slack pessimism are missed.
-Every miss stands in `signoff/pending`.
+with mutants the only open item. Run9 (4276678, recorded at 4800850) took
+the frozen RTL to a routed database, GDS, netlist, SPEF, LEF and Liberty,
+and its whole `signoff run` passed 27 checks: timing in both modes at SS,
+TT and FF (setup +4.25 ps in func at SS, hold +3.6 ps, shift hold +4.1 ps
+at FF, removal +31.8 ps), clock slew (55.1 ps against 60 ps), signal slew,
+drc, lvs, routing, equivalence, gate-level simulation, crossings and IR
+drop. Mutants stay open at 24 of 30 caught (26 needed). The pre-route
+slack correlation now holds at every stage. The cell target and the net
+capacitance correlation are missed. Every miss stands in
+`signoff/pending`.
 
 ## Targets
 
@@ -27,20 +28,20 @@ Every miss stands in `signoff/pending`.
 |---|---|---|---|
 | core_clk at SS, placed, ideal clock | WNS of -50 ps or better before the tree | -29.7 ps (TNS -0.08 ns) with the flow's 40 ps placement margin added to the 30 ps uncertainty | run4 placement, 27f4361 |
 | core_clk after the clock tree, placement estimate | 0 ps | setup -2.9 ps (TNS -6.0 ps) at SS with the 15 ps tree margin; hold -6.1 ps at SS, +3.9 ps at FF; shift hold +27.3 ps, reset inputs +86.2 ps | run8 tree stage, f3d158f (equal to run7's); missed at this stage, met after routing |
-| global routing | no overflow | 0 overflow; worst register clock pin 60.5 ps at SS on the estimate after the clock sink repair | run8 global route, a2f641e |
-| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +3.15 ps at SS (func); hold +3.9 ps over all modes and corners; shift hold +4.7 ps at FF; removal +32.1 ps at FF; clock slew 49.7 ps (limit 60) | run8 sign-off run, 643b9da; met |
+| global routing | no overflow | 0 overflow; setup -21.2 ps on the estimate after setup repair and the clock sink repair | run9 global route, 4276678 |
+| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +4.25 ps at SS (func); hold +3.6 ps over all modes and corners; shift hold +4.1 ps at FF; removal +31.8 ps at FF; clock slew 55.1 ps (limit 60) | run9 sign-off run, 4276678; met |
 | port registers against the mean clock arrival | within 30 ps | core_clk -26.2 to +9.8 ps at SS, -11.3 to +15.0 ps at FF; reg_clk within 5.1 ps | run8 tree stage, f3d158f; measured before the global route stage's clock sink repair, which split two east leaves, and not after it |
 | first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | `signoff --only design,bench` at cfbdfea |
 | throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | the same bench run, workload |
-| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 7 behind a lockup latch; the shift simulation passes on the final netlist (911 shift cycles) | run8 final netlist, 643b9da, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
+| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 7 behind a lockup latch; the shift simulation passes on the final netlist (911 shift cycles) | run9 final netlist, 4276678, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
 | outline and starting utilization | 2:1, 52% | 289.44 x 144.72 um die, 52.0% | run4 floorplan, 27f4361 |
-| SLVT share | at most 28% of cells | 0 of 100,593 cells: the Vt plan leaves SLVT out | run8 final database, 643b9da, `scripts/slvt_share.tcl` |
+| SLVT share | at most 28% of cells | 0 of 100,574 cells: the Vt plan leaves SLVT out | run9 final database, 4276678, `scripts/slvt_share.tcl` |
 | no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 0 unknown items | `scripts/reset_x_check.sh` at 77e2edd, the frozen RTL |
 | cells | about 50,000 | 88,108 (81,833 without buffers and ties) at COLUMNS 8 | run4 synthesis, 27f4361; missed, see below |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
-| static IR drop | 3% per rail | ir check passes (SRAM power as stated in the limits, so an estimate) | run8 sign-off run, 643b9da |
-| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 53.5% of 7,579 nets, worst layer M5 at 30.6%; a per-layer fit reached only 55.2% | run8, 643b9da, `scripts/net_cap_correlation.tcl`; missed |
-| pre-route slack correlation | no more optimistic than routed, within 50 ps | placement and tree stage within bounds; global route 63.6 ps pessimistic | run8, 643b9da, `scripts/slack_correlation.tcl`; missed |
+| static IR drop | 3% per rail | ir check passes (SRAM power as stated in the limits, so an estimate) | run9 sign-off run, 4276678 |
+| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 53.7% of 7,592 nets, worst layer M5 at 31.0%; the routed wires priced at the same per-layer RC reach only 57.5%, since coupling (57% of a net's capacitance) varies from net to net | run9, 4276678, `scripts/net_cap_correlation.tcl`; missed |
+| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement -3.1 and +30.7 ps, tree -2.9 and +43.2 ps, global route -21.2 and +35.3 ps, against routed +4.3 and +55.1 ps | run9, 4276678, `scripts/slack_correlation.tcl`; met |
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | `make test` on a clean clone at 51ce699 (the frozen RTL), as at 474dbce; listed in `signoff/pending` |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.20% of branches | `signoff --only coverage` at 5ea8f75 (the frozen RTL), and in CI |
 
@@ -51,6 +52,19 @@ takes a few hundred cells. ABC's older `map` command gave 85,591 to 129,274
 cells on nearly equal RTL; its `&nf` mapper against a 650 ps target gives
 88,108 and holds the count between targets of 650 and 900 ps (see
 `runs/syn_abc.rst`). No function was cut to reach the size.
+
+Known weaknesses, none of which fails a check:
+
+- The predictor's branch for a fourth free image slot cannot be reached,
+  since at most two slots are in use when a node starts. It stays in the
+  frozen RTL as dead code.
+- After a pin without an access point, ECO round 1 routes again in the same
+  session, where the router stalled at 1,148 violations on run9. A later
+  round now routes again whenever the round before left violations, and
+  run9's round 2 cleared them.
+- The global route stage's setup repair reached +0.05 ps on run9, and the
+  stage still ended at -21.2 ps after its clock sink repair and reroute.
+  The clock sink repair belongs in the clock tree stage.
 
 ## Using it
 
