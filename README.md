@@ -78,7 +78,7 @@ library only.
 | `make test` | the test command that CI runs: bench, coverage, mutants, the flow through legalized global placement with its checks, the early sign-off check and the floorplan check |
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
-| `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode, a second functional round for what the first round's extraction still shows, and a round of shift-mode hold repair with 15 ps of margin (`ECO_REPAIR=0` keeps the routed database) |
+| `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode, a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair with 15 ps of margin (`ECO_REPAIR=0` keeps the routed database) |
 | `make finish` | fill, final database, netlist, SPEF, SDC, LEF, Liberty at SS, TT and FF, and the GDS streamed with the platform's KLayout technology and layer map |
 | `make signoff` | the whole `signoff run` and the project's own checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
