@@ -118,7 +118,8 @@ while a new session clears the same database, points to state that the
 router keeps across the error. We did not look into the router. Round 2
 ran only because of the hold miss: had round 1 met hold, round 2 would have
 kept the database with its violations. The ECO now also routes again in a
-later round when the round before left violations (e93d509). That change
+later round when the round before left violations (e93d509, with its
+comment in e30fbd6). That change
 leaves what each round did on this run as it was (round 2 repaired, round 3
 found no violations), so the three rounds' stamps were brought up to date
 by hand with the stage's own recipe. Round 1's stage log was then lost: a
