@@ -78,8 +78,21 @@ ahead of run8's clock sink repair::
 
 The repair reached +0.05 ps, and the stage still ended at -21.2 ps, at
 act_cost's stage-4 rows (u_act_cost.g_plane[0].stage4_row[1][8], the same
-endpoint and figure as on run8's unrepaired stage). What moved it after the
-repair, the clock sink repair or the incremental reroute, was not traced.
+endpoint and figure as on run8's unrepaired stage). A copy of the stage
+run afterwards outside the flow, with the same inputs and timing read
+between its steps, gives the cause::
+
+   after setup repair and reroute   WNS  -0.8 ps, stage4_row[1][8] +3.6 ps
+   after the clock sink repair      WNS -21.2 ps, stage4_row[1][8] -21.2 ps
+   capture leaf clkbuf_leaf_52_u_act_cost.gated_clk   109.5 ps before, 84.0 ps after
+
+The leaf's input net is the act_cost branch from which the clock sink
+repair takes u_act_cost.maxima[1][19], a register that hung 65 um from its
+buffer. With it gone the branch's slew improves and the capture clock
+arrives 24.8 ps earlier: the setup repair had counted on the tree's defect.
+The clock sink repair must come before the setup repair, which the stage
+does not yet do (the resizer refused repair_design after the clock sink
+repair on run8, EST-0104).
 The congestion map (``run9_grt_congestion.png``) shows no overflow and
 looks as run8's did.
 
@@ -196,7 +209,7 @@ The routed layout is ``run9_gds.png`` and the congestion map
 ``run9_grt_congestion.png``, drawn and reduced as for run8.
 
 Open after run9: mutants (24 of 30), the net capacitance correlation and
-the cell count, on the pending list. Not traced: what takes the global
-route stage from +0.05 ps after its repair to -21.2 ps, and the router's
+the cell count, on the pending list. Not yet changed: the order of the
+clock sink and setup repairs at global route. Not traced: the router's
 stall after DRT-1231 within one session, which round 1 still retries in the
 same session.

@@ -62,9 +62,10 @@ Known weaknesses, none of which fails a check:
   session, where the router stalled at 1,148 violations on run9. A later
   round now routes again whenever the round before left violations, and
   run9's round 2 cleared them.
-- The global route stage's setup repair reached +0.05 ps on run9, and the
-  stage still ended at -21.2 ps after its clock sink repair and reroute.
-  The clock sink repair belongs in the clock tree stage.
+- The global route stage repairs setup before its clock sink repair. On
+  run9 that repair counted on a slow capture leaf, behind a register that
+  the clock sink repair then moved, and the stage ended at -21.2 ps. The
+  clock sink repair belongs ahead of it, or in the clock tree stage.
 
 ## Using it
 
