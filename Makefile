@@ -19,6 +19,19 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
+
+# Placement, the tree, routing and the repairs give the same result again
+# only at the same thread count, so each stage runs at the count that built
+# the present database. THREADS serves synthesis and the CI stages.
+PLACE_THREADS ?= 5
+CTS_THREADS ?= 6
+GRT_THREADS ?= 8
+ROUTE_THREADS ?= 10
+ECO_THREADS ?= 12
+FINISH_THREADS ?= 12
+SIGNOFF_JOBS ?= 10
+CHECK_THREADS ?= 4
+openroad_at = THREADS=$(1) openroad -no_splash -threads $(1) -exit
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
 CONSTRAINTS = constraints/common.tcl constraints/func.sdc constraints/shift.sdc
@@ -70,7 +83,7 @@ $(STAMPS)/floorplan: $(BLOCK_DIR)/1_synth.v FORCE
 
 $(BLOCK_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	$(call openroad_at,$(PLACE_THREADS)) flow/lib/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
 # PLACEMENT
 place: $(BLOCK_DIR)/3_place.odb
@@ -84,7 +97,7 @@ $(STAMPS)/place: $(BLOCK_DIR)/2_floorplan.odb FORCE
 
 $(BLOCK_DIR)/3_place.odb: $(STAMPS)/place
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	$(call openroad_at,$(PLACE_THREADS)) flow/lib/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
 # CLOCK TREE
 cts: $(BLOCK_DIR)/4_cts.odb
@@ -97,7 +110,7 @@ $(STAMPS)/cts: $(BLOCK_DIR)/3_place.odb FORCE
 
 $(BLOCK_DIR)/4_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	$(call openroad_at,$(CTS_THREADS)) flow/lib/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 # GLOBAL ROUTING
 grt: $(BLOCK_DIR)/5_1_grt.odb
@@ -110,7 +123,7 @@ $(STAMPS)/grt: $(BLOCK_DIR)/4_cts.odb FORCE
 
 $(BLOCK_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/lib/grt.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+	$(call openroad_at,$(GRT_THREADS)) flow/lib/grt.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 # DETAILED ROUTING
 route: $(BLOCK_DIR)/5_route.odb
@@ -126,7 +139,7 @@ $(STAMPS)/route: $(BLOCK_DIR)/5_1_grt.odb FORCE
 
 $(BLOCK_DIR)/5_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	$(call openroad_at,$(ROUTE_THREADS)) flow/lib/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # ECO ON THE ROUTED DATABASE
 eco: $(BLOCK_DIR)/5_3_eco.odb
@@ -143,7 +156,7 @@ $(STAMPS)/eco: $(BLOCK_DIR)/5_route.odb FORCE
 
 $(BLOCK_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	$(call openroad_at,$(ECO_THREADS)) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # SECOND ECO ROUND
 # Round 1's extraction decides whether round 2 repairs anything.
@@ -157,7 +170,7 @@ $(STAMPS)/eco2: $(BLOCK_DIR)/5_3_eco.odb FORCE
 
 $(BLOCK_DIR)/5_4_eco.odb: $(STAMPS)/eco2
 	@mkdir -p $(LOGS)
-	ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	ECO_ROUND=2 $(call openroad_at,$(ECO_THREADS)) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
 # THIRD ECO ROUND, SHIFT MODE
 eco3: $(BLOCK_DIR)/5_5_eco.odb
@@ -170,7 +183,7 @@ $(STAMPS)/eco3: $(BLOCK_DIR)/5_4_eco.odb FORCE
 
 $(BLOCK_DIR)/5_5_eco.odb: $(STAMPS)/eco3
 	@mkdir -p $(LOGS)
-	ECO_ROUND=3 $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_5_eco.log
+	ECO_ROUND=3 $(call openroad_at,$(ECO_THREADS)) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_5_eco.log
 
 # FINAL DATABASE, GDS AND HAND-OFF VIEWS
 finish: $(BLOCK_DIR)/6_final.gds
@@ -183,12 +196,12 @@ $(STAMPS)/finish: $(BLOCK_DIR)/5_5_eco.odb FORCE
 
 $(BLOCK_DIR)/6_final.gds: $(STAMPS)/finish
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+	$(call openroad_at,$(FINISH_THREADS)) flow/lib/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
 # SIGN-OFF
 signoff: $(BLOCK_DIR)/6_final.gds
-	-signoff run signoff/$(BLOCK).toml -j $(THREADS) --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log
-	scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log
+	-signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log
+	THREADS=$(CHECK_THREADS) scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log
 
 # GLOBAL PLACEMENT ALONE, FOR CI
 gplace: $(BLOCK_DIR)/3_1_gplace.odb

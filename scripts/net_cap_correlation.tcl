@@ -215,6 +215,11 @@ dict for {name length} $net_lengths {
   dict set short_sums $index [expr {([dict exists $short_sums $index] ? [dict get $short_sums $index] : 0.0) + [dict get $global_route $name] - $reference}]
 }
 
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
 proc summary {errors tolerance} {
   set within 0
   set sum 0.0
@@ -224,8 +229,7 @@ proc summary {errors tolerance} {
     }
     set sum [expr {$sum + $error}]
   }
-  set sorted [lsort -real $errors]
-  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set median [quantile $errors 0.5]
   return [list [llength $errors] [expr {double($within) / [llength $errors]}] [expr {$sum / [llength $errors]}] $median]
 }
 
@@ -240,11 +244,6 @@ foreach estimate {global_route placement routed_wires} {
     puts $report [format "%-13s %-5s %6d  %8.1f%%  %+10.1f%%  %+11.1f%%" $estimate $group $count \
       [expr {100 * $share}] [expr {100 * $mean}] [expr {100 * $median}]]
   }
-}
-
-proc quantile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
 puts $report ""
