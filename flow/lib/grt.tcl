@@ -220,6 +220,16 @@ proc move_branch_registers {} {
 # ended after 20 minutes. Slew and capacitance misses are then left to the
 # ECO stage and sign-off.
 if {![overflow_count $congestion_report]} {
+  # The clock sinks come first, so that the repairs below time the tree as
+  # it will be routed. On run9 the setup repair ran ahead of them and counted
+  # on a capture leaf that was 24.8 ps late behind a register hung on its
+  # branch net; moving that register made the leaf early and left -21.2 ps.
+  repair_clock_sinks
+
+  # The clock sink repair edits the database outside the resizer, which then
+  # refuses its next repair (EST-0104) until parasitics have been estimated
+  # from placement once, which clears its list of edited nets.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   repair_design
   global_route -start_incremental
@@ -235,11 +245,6 @@ if {![overflow_count $congestion_report]} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
-
-  # The clock sink repair edits the database outside the resizer, which
-  # leaves the resizer's parasitics state invalid (EST-0104 in a
-  # repair_design after it), so it comes last.
-  repair_clock_sinks
   check_placement
 }
 
