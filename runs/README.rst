@@ -401,6 +401,56 @@ A record of each run that decided something follows the table.
      - 
      - 0
      - round 1 left 1,148 routing violations, round 2 cleared them; SIGNOFF OPEN, only mutants open, see run9.rst
+   * - run10
+     - 62c9feb, clean make signoff in a fresh clone
+     - 8
+     - placement
+     - -3.1
+     - -0.01
+     - 
+     - 0 (estimate)
+     - 
+     - netlist, placed DEF and scan chains byte for byte run8's
+   * - run10
+     - 62c9feb
+     - 8
+     - clock tree, repaired
+     - -2.9
+     - -0.01
+     - -6.1 SS, +3.9 FF; shift +27.3 SS
+     - 
+     - 
+     - tree report equal to run8's
+   * - run10
+     - 232a2ac, clock sinks repaired first
+     - 8
+     - global route
+     - +0.1
+     - 
+     - -33.0
+     - 0
+     - 
+     - 13 slew buffers, 80 cells resized for setup
+   * - run10
+     - 232a2ac
+     - 8
+     - detailed route
+     - +2.2 extracted
+     - 0
+     - -23.0
+     - 
+     - 0
+     - 742,969 um of wire, 33 min at 10 threads
+   * - run10
+     - 232a2ac
+     - 8
+     - ECO rounds 1 to 3, finish, sign-off
+     - +4.43 (sign-off)
+     - 0
+     - +3.28 (sign-off, all modes and corners)
+     - 
+     - 0
+     - 380 + 5 + 46 hold buffers, every round routed clean; SIGNOFF OPEN, only mutants open, 2 h 41 min in all, see run10.rst
 
 Records
 -------
@@ -426,3 +476,6 @@ Records
 * ``run9.rst``: where the pre-route estimates part from extraction, and
   setup repair at global route, which brings the slack correlation within
   its bounds.
+* ``run10.rst``: a clean ``make signoff`` rebuilds run8's netlist,
+  placement and tree exactly, and the clock sinks repaired ahead of setup at
+  global route bring that stage's estimate within 3 ps of the routed block.
