@@ -134,10 +134,15 @@ Misses and what was not checked
   clock's mean arrival. Sign-off's port skew check (limit 50 ps) passes,
   but at SS the register of ``east_data[127]`` is clocked 42.8 ps ahead of
   the mean, and at TT and FF the index store's read register for bit 11 is
-  38.3 and 36.8 ps behind it. The tree stage holds 344 registers that it
-  finds on port paths to -26.2 to +9.8 ps at SS on placement estimates.
-  Sign-off counts 375, and routing and the ECO move their arrivals. The
-  gap between the two sets and the routed spread were not traced.
+  38.3 and 36.8 ps behind it. The tree stage holds the 344 registers on
+  the functional ports' paths to -26.2 to +9.8 ps at SS on placement
+  estimates. Sign-off counts 375. Read from the final database in a
+  scratch session, the registers on a port's path that the tree stage
+  leaves out are the scan chains' first and last flops (among them the
+  index store's read register for bit 11, before ``scan_out[14]``) and the
+  stages of the reset and request synchronizers. The register of
+  ``east_data[127]`` is in both sets, so routing and the ECO moved it by at
+  least 16 ps. Neither drift was traced further.
 * Round 2's hold repair did not change the +4.6 ps that it was asked to
   raise to 5 ps.
 * Mutants, the net capacitance correlation and the cell count stay open on

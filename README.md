@@ -64,11 +64,12 @@ Known weaknesses, none of which fails a check:
   session, where the router stalled at 1,148 violations on run9. A later
   round now routes again whenever the round before left violations, and
   run9's round 2 cleared them. Run10's round 1 met no such pin.
-- The tree stage balances the 344 registers that it finds on port paths.
-  Sign-off counts 375, and after routing their spread (42.8 ps at SS on
-  run10) is over the specification's 30 ps, though within sign-off's
-  50 ps. Neither the gap between the two sets nor the routed spread has
-  been traced.
+- The tree stage balances the 344 registers on the functional ports'
+  paths. Sign-off counts 375, adding the scan chains' first and last flops
+  and the synchronizer stages, and after routing their spread (42.8 ps at
+  SS on run10) is over the specification's 30 ps, though within sign-off's
+  50 ps. The tree stage should balance the same set, and the spread should
+  be measured again after global routing.
 - On run10, ECO round 2's five hold buffers left the +4.6 ps hold WNS
   that they were to raise to 5 ps.
 
