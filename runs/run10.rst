@@ -140,9 +140,23 @@ Misses and what was not checked
   scratch session, the registers on a port's path that the tree stage
   leaves out are the scan chains' first and last flops (among them the
   index store's read register for bit 11, before ``scan_out[14]``) and the
-  stages of the reset and request synchronizers. The register of
-  ``east_data[127]`` is in both sets, so routing and the ECO moved it by at
-  least 16 ps. Neither drift was traced further.
+  stages of the reset and request synchronizers. The same scratch session
+  read the core_clk arrivals at SS from the mean of every core_clk
+  register, on the tree database with placement estimates, on the routed
+  database with its extraction before the ECO, and on the final one::
+
+     stage            mean      functional set (344)     every port register (377)
+     tree             362.3 ps  -26.2 to +9.8 ps         -35.7 to +51.2 ps
+     routed           340.8 ps  -43.0 to +19.6 ps        -43.0 to +41.2 ps
+     final            340.8 ps  -42.8 to +17.3 ps        -42.8 to +41.5 ps
+     east_data[127] register: -25.8, -43.0, -42.8 ps; index store rdata[11]: +51.2, +41.2, +41.5 ps
+
+  The index store's register is already 51 ps late at the tree stage,
+  since the tree stage does not count it. The ``east_data[127]`` register
+  moves 17 ps at detailed routing, where the extraction gives the whole
+  tree 21.5 ps less insertion than the placement estimate did, and the ECO
+  leaves it. The tree stage should balance every port's registers, and the
+  spread should be repaired again on the global route estimate.
 * Round 2's hold repair did not change the +4.6 ps that it was asked to
   raise to 5 ps.
 * Mutants, the net capacitance correlation and the cell count stay open on

@@ -68,8 +68,11 @@ Known weaknesses, none of which fails a check:
   paths. Sign-off counts 375, adding the scan chains' first and last flops
   and the synchronizer stages, and after routing their spread (42.8 ps at
   SS on run10) is over the specification's 30 ps, though within sign-off's
-  50 ps. The tree stage should balance the same set, and the spread should
-  be measured again after global routing.
+  50 ps. The tree stage leaves the index store's register before
+  `scan_out[14]` 51 ps late, and detailed routing moves the `east_data[127]`
+  register from -25.8 to -43.0 ps (run10 record). The tree stage should
+  balance every port's registers, and the global route stage should repair
+  the spread again on its estimate.
 - On run10, ECO round 2's five hold buffers left the +4.6 ps hold WNS
   that they were to raise to 5 ps.
 
