@@ -1,5 +1,5 @@
 Run10: clean rebuild with the clock sinks repaired first at global route
-=======================================================================
+========================================================================
 
 Run10 is the first ``make signoff`` from an empty build folder all the
 way to the sign-off verdict. It ran in a fresh clone of the repository with
@@ -7,23 +7,24 @@ the stage thread counts pinned in the Makefile (62c9feb). Synthesis to the
 clock tree ran at 62c9feb with ``make cts THREADS=5``. The clone then took
 232a2ac, which changes only the global route stage, and ``make signoff
 THREADS=5`` ran every later stage, the whole ``signoff run --record`` and
-the own checks. From 04:00 to 06:41, 2 hours 41 minutes, with nothing else
-on the machine:
+the own checks. It took 2 hours 41 minutes. Two scratch sessions of the
+global route stage (8 threads) ran beside the placement, and nothing else
+ran beside the later stages:
 
-==========================  =========
-stage                       minutes
-==========================  =========
-synthesis                   2.1
-floorplan                   1.5
-placement (5 threads)       18.5
-clock tree (6 threads)      11.2
-global route (8 threads)    3.8
-detailed route (10 threads) 32.6
-ECO rounds 1, 2, 3 (12)     21.1, 18.4, 20.3
-finish (12 threads)         4.2
-sign-off (-j 10)            22.2
-own checks (4 threads)      4.6
-==========================  =========
+===============================  ================
+stage                            minutes
+===============================  ================
+synthesis                        2.1
+floorplan                        1.5
+placement (5 threads)            18.5
+clock tree (6 threads)           11.2
+global route (8 threads)         3.8
+detailed route (10 threads)      32.6
+ECO rounds 1, 2, 3 (12 threads)  21.1, 18.4, 20.3
+finish (12 threads)              4.2
+sign-off (-j 10)                 22.2
+own checks (4 threads)           4.6
+===============================  ================
 
 The rebuild repeats
 -------------------
