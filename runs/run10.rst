@@ -157,7 +157,13 @@ Misses and what was not checked
   moves 17 ps at detailed routing, where the extraction gives the whole
   tree 21.5 ps less insertion than the placement estimate did, and the ECO
   leaves it. The tree stage should balance every port's registers, and the
-  spread should be repaired again on the global route estimate.
+  spread should be repaired again on the global route estimate. A scratch
+  tree stage on run10's placement, with ``scan_in*`` and ``scan_out*``
+  added to the port lists of the clock settings, counted 375 port
+  registers, as sign-off does. Its leaf balancing then re-fed or resized
+  36 leaves (13 with the present lists) and left them at -109.2 to
+  +13.8 ps at SS, so the change is not made. Why it went that way was not
+  traced.
 * Round 2's hold repair did not change the +4.6 ps that it was asked to
   raise to 5 ps.
 * Mutants, the net capacitance correlation and the cell count stay open on
