@@ -18,8 +18,6 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-OPENROAD = openroad -no_splash -threads $(THREADS) -exit
-
 # Placement, the tree, routing and the repairs give the same result again
 # only at the same thread count, so each stage runs at the count that built
 # the present database. THREADS serves synthesis and the CI stages.
@@ -32,6 +30,8 @@ FINISH_THREADS ?= 12
 SIGNOFF_JOBS ?= 10
 CHECK_THREADS ?= 4
 openroad_at = THREADS=$(1) openroad -no_splash -threads $(1) -exit
+OPENROAD = $(call openroad_at,$(THREADS))
+
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
 CONSTRAINTS = constraints/common.tcl constraints/func.sdc constraints/shift.sdc
