@@ -72,3 +72,7 @@ max = 1800
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_low_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 41888
