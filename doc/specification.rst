@@ -488,6 +488,135 @@ is always free. The next node's palette is read from the node store while
 the current node scans, and a node's words 9 to 11 are written while the
 next node scans. Remap entries at or beyond the palette size read zero.
 
+Size
+~~~~
+
+At ``COLUMNS`` = 8, the smallest width accepted, the block synthesizes to
+88,108 cells: 71,342 logic cells, 10,471 flops, 6,273 buffers, 9 clock
+gates, 2 ties and the 11 macros. The requirements' estimate of about 50,000
+counted the palette comparators once, as one set of 48. Each of the three
+``pal_cluster`` instances has its own ``4 x COLUMNS`` comparators against
+the palette (in ``pal_entry``) and 22 look-ahead comparators, so there are
+162 at ``COLUMNS`` = 8. They take 43% of the cells, and the three clusters
+as a whole take 58%. The planned size is the measured count.
+
+The figures come from the flat netlist synthesized at 35a1eee with the
+flow's synthesis script and settings: ABC's ``&nf`` mapper against 650 ps
+at SS, LVT and RVT, Yosys 0.69. That netlist is identical to run10's
+(232a2ac) and has the count of run4 (27f4361). We gave each cell to the
+unit whose registers, macro pins or output ports it feeds, tracing back
+from them through the logic. A cell that feeds several units is split
+evenly between them (998 cells, 576 of them buffers). The trace is a
+one-off reading of the netlist and not part of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 14 12
+
+   * - unit
+     - instances
+     - cells per instance
+     - cells
+     - share
+   * - comparators against the palette, in ``pal_entry``
+     - 96 (3 x 4 x 8)
+     - 230
+     - 22,093
+     - 25.1%
+   * - look-ahead comparators of ``pal_cluster``
+     - 66 (3 x 22)
+     - 237
+     - 15,649
+     - 17.8%
+   * - rest of ``pal_cluster``: palette registers, loop, pixel indices,
+       counts and node snapshot
+     - 3
+     - 4,178 to 4,534
+     - 12,944
+     - 14.7%
+   * - ``act_cost``: residuals and lifting 1,747, Hadamard rows, column
+       butterflies and magnitudes 6,652, column maxima and SATD sums 5,420
+     - 1
+     - 13,833
+     - 13,833
+     - 15.7%
+   * - ``east_format``
+     - 1
+     - 8,447
+     - 8,447
+     - 9.6%
+   * - ``pal_predictor`` with its two ``pal_packer`` (528) and
+       ``pal_rate`` (521)
+     - 1
+     - 6,390
+     - 6,390
+     - 7.3%
+   * - SRAM wrappers: macro, output register, address and write data
+       selection
+     - 11
+     - 137 to 604
+     - 3,574
+     - 4.1%
+   * - staging: ``west_stage`` 827, ``node_store`` with its three
+       ``node_drain`` 1,394, ``pal_decide`` 1,884, ``reg_file`` and
+       ``reg_port`` with their three synchronizers 1,040
+     - 5 units
+     -
+     - 5,146
+     - 5.8%
+   * - clock gate cells, reset synchronizers, and the 16 scan outputs tied
+       low until the chains are stitched
+     - 9, 2, 16
+     -
+     - 32
+     - 0.04%
+   * - block
+     -
+     -
+     - 88,108
+     - 100%
+
+A comparator forms three 8-bit absolute differences, adds them and
+1023 minus the limit in two carry-save rows, and keeps only the carry into
+bit 10. Counted by hand, a difference takes about 50 cells (propagate and
+generate terms, an 8-bit borrow prefix and the conditional inversion), the
+two carry-save rows take 18 full adders of three cells each, and the
+11-bit carry prefix about 30, so about 240 cells in all. Synthesized on its
+own, a comparator maps to 258 cells, 86 of them two-input XOR or XNOR. In
+the flat netlist it takes 230 to 237.
+
+Each further column adds about 4,300 cells. The same flow gives 105,114
+cells at ``COLUMNS`` = 12 and 122,500 at 16. Of each column's share, about
+2,740 cells are the twelve new comparators (four in each cluster), 1,080
+the three new palette entries with their counts and snapshot registers,
+310 the predictor's reuse scan, and the rest the node store drains and the
+pixel indices.
+
+As a check, the same RTL was synthesized with the boundaries of the top's
+17 instances kept (each flattened inside). The block then sums to 91,608
+cells, 3,500 (4.0%) over the flat count, because flat synthesis works
+across the boundaries:
+
+* It removes registers that no other unit reads (286 flops). Most are the
+  pixel and group registers of the 16x16 and 32x32 clusters, since the
+  originals word takes its pixels from the 8x8 cluster. The others are the
+  unread upper bits of the originals and index words and the constant low
+  bit of the SATD sums.
+* It buffers a net that crosses units once for its whole fanout (742 fewer
+  buffers).
+* It maps the joined logic as one network. With the load enables of the
+  removed registers, this leaves 2,466 fewer logic cells.
+
+With every module kept, down to each comparator, the sum is 97,557.
+
+Later stages change the count. The final netlist of run10 (232a2ac) holds
+100,574 standard cells, taps and fill not counted. Of the synthesized cells
+82,046 remain, because placement takes out all but about 200 of the 6,273
+synthesis buffers and buffers the nets again with its own. The flow adds
+9,435 hold buffers, 7,823 repair buffers, 660 clock tree buffers, 459 port
+buffers, 150 ties (one for each tied pin) and the scan lockup latch. The
+scan swap replaces each flop with its scan twin and keeps the count.
+
 Floorplan
 ---------
 
