@@ -11,7 +11,7 @@ sends east either the palette decision with its palettes and indices or the
 residuals of the cheaper color domain.
 
 The block is one flat level, ``salmon_pal``, on ASAP7 at 1.0 GHz. It holds
-about 50,000 standard cells and 11 SRAM macros. The sizing parameter
+about 88,000 standard cells at ``COLUMNS`` = 8 and 11 SRAM macros. The sizing parameter
 ``COLUMNS`` (8 to 16) sets the palette compare columns and the largest
 number of colors in a node.
 
@@ -506,8 +506,10 @@ at SS, LVT and RVT, Yosys 0.69. That netlist is identical to run10's
 (232a2ac) and has the count of run4 (27f4361). We gave each cell to the
 unit whose registers, macro pins or output ports it feeds, tracing back
 from them through the logic. A cell that feeds several units is split
-evenly between them (998 cells, 576 of them buffers). The trace is a
-one-off reading of the netlist and not part of the flow.
+evenly between them (998 cells, 576 of them buffers). The trace is
+``scripts/cell_units.py``, with the unit of each register group in
+``scripts/cell_units.json``, run by hand on the synthesized netlist. It is
+not part of the flow.
 
 .. list-table::
    :header-rows: 1

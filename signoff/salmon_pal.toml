@@ -1,8 +1,8 @@
 include = "signoff/salmon_pal.limits.toml"
 design = "design.json"
 
-# The block is about twice the planned size, so every tool gets three times
-# its usual time-out.
+# Every tool gets three times its usual time-out, because the block holds
+# about 88,000 cells and 11 macros.
 patience = 3
 
 [files]
