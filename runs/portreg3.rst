@@ -85,13 +85,32 @@ Cause of the misses
   east registers are on gated trees with no earlier tree net nearby. The
   early end is fixed by a buffer of its own in every variant.
 
+A probe on the same database traced the late group. The read register
+of ``u_index_high`` for bit 11 sits at (277, 2) um, 7 um from its leaf
+buffer, and the leaf's input net ``clknet_3_5_0_core_clk_regs`` runs from
+its BUFx12f at (186, 43) um to 19 pins across the macro corner. At that
+leaf's input the arrival is 349 ps at SS with 173 ps of slew, and the leaf
+then takes 64 ps to the register (413 ps, mean 364.6 ps). A buffer of the
+register's own on the same net gets the same 173 ps slew at its input::
+
+   own buffer fed from clknet_3_5_0   input (SS)   register (SS / FF)
+   none, as built                     -            413.0 / 261.3 ps
+   BUFx2                              353.4 ps     391.0 / 248.4 ps
+   BUFx4                              353.4 ps     404.6 / 258.1 ps
+   BUFx8                              354.0 ps     403.3 / 257.8 ps
+
+So no tap near these registers is early enough, and the cause is the slow
+edge of the long third-level net, which the tree builder leaves since
+only the clock pins of the registers are held to the slew limit. The tap
+predictions also read stale arrivals once the first buffer of a round had
+been added, since the timer is not updated between edits within a round.
+
 Outcome
 -------
 
 No variant holds the 375 registers within 30 ps at the tree stage, so the
 flow keeps run10's tree stage unchanged, and the spread stays open on the
-pending list with this record as its third attempt. A fix needs taps that
-are known before they are used, for example a small dedicated branch for
-the port registers built from the clock root with the tree builder
-(``clock_tree_synthesis -clk_nets``) and balanced to the mean, so that no
-register depends on the leaves around the macros. This was not tried.
+pending list with this record as its third attempt. A fix has to give the
+macro corner's upper nets a sharp edge, for example a shorter buffer
+distance in the tree builder or repeaters on the third-level nets, and
+that rebuilds the whole tree with its repairs. It was not tried here.
