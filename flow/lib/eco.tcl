@@ -10,10 +10,10 @@ set start_time [clock seconds]
 # 2 (ECO_ROUND=2) repairs 5_3_eco.odb into 5_4_eco.odb, reading round 1's
 # extraction of it; it repairs only if that extraction still shows a setup
 # or hold miss, or round 1 left routing violations, and otherwise keeps the
-# database as it is. Both time the functional mode. Round 3 (ECO_ROUND=3) does the same on 5_4_eco.odb into
-# 5_5_eco.odb with the shift mode's constraints alone, whose hold the
-# functional rounds do not time: inputs at the tester's mean arrival and
-# paths across the two trees.
+# database as it is. Both time the functional mode. Round 3 (ECO_ROUND=3)
+# does the same on 5_4_eco.odb into 5_5_eco.odb with the shift mode's
+# constraints alone, whose hold the functional rounds do not time: inputs
+# at the tester's mean arrival and paths across the two trees.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_mode func
 if {$eco_round == 1} {

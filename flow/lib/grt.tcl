@@ -118,13 +118,19 @@ proc repair_clock_sinks {} {
     if {$round > 1 && !$changed} break
   }
   puts "grt: clock sinks: $moved registers moved to leaves, $split leaves split, $resized leaf buffers resized"
+
+  # These edits bypass the resizer, which then refuses its next repair
+  # (EST-0104) until parasitics have been estimated from placement once,
+  # which clears its list of edited nets.
+  estimate_parasitics -placement
 }
 
 # A leaf whose registers over the limit are only part of its load has
 # sinks far from its buffer (on run7's tree, seven of one east leaf's
-# twenty lay 30 um away, at 90 ps even with the buffer at BUFx16f). Those registers get a buffer of their
-# own, of the leaf's master, at their centroid and fed from the leaf's
-# input net, so that their arrival stays near the leaf's.
+# twenty lay 30 um away, at 90 ps even with the buffer at BUFx16f). Those
+# registers get a buffer of their own, of the leaf's master, at their
+# centroid and fed from the leaf's input net, so that their arrival stays
+# near the leaf's.
 proc split_far_registers {limit_ps} {
   set block [ord::get_db_block]
   set far {}
@@ -225,11 +231,6 @@ if {![overflow_count $congestion_report]} {
   # on a capture leaf that was 24.8 ps late behind a register hung on its
   # branch net; moving that register made the leaf early and left -21.2 ps.
   repair_clock_sinks
-
-  # The clock sink repair edits the database outside the resizer, which then
-  # refuses its next repair (EST-0104) until parasitics have been estimated
-  # from placement once, which clears its list of edited nets.
-  estimate_parasitics -placement
   estimate_parasitics -global_routing
   repair_design
   global_route -start_incremental
