@@ -70,6 +70,8 @@ run_check slack_correlation "slack correlation" WORK_DIR="$work/slack_correlatio
   timeout $time_limit tclsh scripts/slack_correlation.tcl
 run_check reset_x_check "reset X check" WORK_DIR="$work/reset_x_check" \
   timeout $time_limit scripts/reset_x_check.sh $fault_option
+run_check port_registers "port registers" WORK_DIR="$work/port_registers" \
+  timeout $time_limit tclsh scripts/port_registers.tcl
 
 # VERDICT
 checks=$(wc -l < "$results")
