@@ -47,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 finish signoff ci-flow cases test tech FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 finish handoff signoff ci-flow cases test tech FORCE
 
 all: place
 
@@ -198,9 +198,33 @@ $(BLOCK_DIR)/6_final.gds: $(STAMPS)/finish
 	@mkdir -p $(LOGS)
 	$(call openroad_at,$(FINISH_THREADS)) flow/lib/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
+# HAND-OFF VIEWS
+# The finish stage's views under the block's name in one folder, read back
+# as a top reads them. The target fails when the read-back does.
+HANDOFF_DIR := $(BLOCK_DIR)/handoff
+HANDOFF_VIEWS = $(BLOCK_DIR)/6_final.gds $(BLOCK_DIR)/6_final.v $(BLOCK_DIR)/6_final.spef $(BLOCK_DIR)/$(BLOCK).lef \
+  $(foreach corner,SS TT FF,$(BLOCK_DIR)/$(BLOCK)_$(corner).lib) $(foreach mode,func shift,$(BLOCK_DIR)/$(BLOCK)_$(mode).sdc) \
+  $(BLOCK_DIR)/scan_chains.txt
+HANDOFF_INPUTS = $(HANDOFF_VIEWS) $(wildcard scripts/handoff_readback*) $(TECH_SETUP)
+
+handoff: $(HANDOFF_DIR)/readback.rpt
+
+$(STAMPS)/handoff: $(BLOCK_DIR)/6_final.gds FORCE
+	$(call stamp,$(HANDOFF_INPUTS),openroad -version; sta -version)
+
+$(HANDOFF_DIR)/readback.rpt: $(STAMPS)/handoff
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	cp $(BLOCK_DIR)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
+	cp $(BLOCK_DIR)/6_final.v $(HANDOFF_DIR)/$(BLOCK).v
+	cp $(BLOCK_DIR)/6_final.spef $(HANDOFF_DIR)/$(BLOCK).spef
+	cp $(filter-out $(BLOCK_DIR)/6_final.%,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	THREADS=$(CHECK_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) tclsh scripts/handoff_readback.tcl 2>&1 | tee $(LOGS)/handoff_readback.log
+
 # SIGN-OFF
+# A hand-off whose read-back fails leaves the rest of the run going.
 signoff: $(BLOCK_DIR)/6_final.gds
 	-signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log
+	-$(MAKE) handoff
 	THREADS=$(CHECK_THREADS) scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log
 
 # GLOBAL PLACEMENT ALONE, FOR CI

@@ -3,6 +3,22 @@ source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/common.tcl
 set block_dir $::env(BLOCK_DIR)
 
+# SDC OF ONE MODE
+# Written with the extracted parasitics of both corners loaded, so that the
+# ports' reference registers are those nearest the mean clock arrival.
+if {[info exists ::env(FINISH_MODE)]} {
+  set mode $::env(FINISH_MODE)
+  read_db $block_dir/6_final.odb
+  read_libraries
+  foreach corner {SS FF} {
+    read_spef -corner $corner $block_dir/6_final.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  write_sdc -no_timestamp $block_dir/${top}_$mode.sdc
+  exit
+}
+
 # LIBERTY VIEW OF ONE CORNER
 # Each timing view is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output. The ports are
@@ -19,7 +35,25 @@ if {[info exists ::env(FINISH_CORNER)]} {
   read_sdc constraints/func.sdc
   read_spef $block_dir/6_final.spef
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${top}_$corner -cell_name $top $block_dir/${top}_$corner.lib
+  set view $block_dir/${top}_$corner.lib
+  write_timing_model -library_name ${top}_$corner -cell_name $top $view
+
+  # The model lists the supply ports as plain inputs, which a top would
+  # take for unconnected signals. They become supply pins.
+  set channel [open $view r]
+  set text [read $channel]
+  close $channel
+  regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+  regsub {(nom_voltage[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" text
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    if {![regsub "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text \
+      "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}" text]} {
+      error "finish: no $supply pin in $view"
+    }
+  }
+  set channel [open $view w]
+  puts -nonewline $channel $text
+  close $channel
   exit
 }
 
@@ -73,6 +107,34 @@ report_design_area
 write_sdc -no_timestamp $block_dir/6_final.sdc
 write_abstract_lef -bloat_occupied_layers $block_dir/$top.lef
 
+# The abstract obstructs every layer that the block uses, the supply pins'
+# layer too, where the obstruction would cover the pins. Nothing but the pins
+# lies on that layer, above the signal layers, so its obstruction is dropped.
+set tech [ord::get_db_tech]
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend supply_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+set channel [open $block_dir/$top.lef r]
+set abstract [read $channel]
+close $channel
+set start [string first "\n  OBS\n" $abstract]
+set obstructions [string range $abstract $start end]
+foreach layer [lsort -unique $supply_layers] {
+  if {[[$tech findLayer $layer] getRoutingLevel] <= [[$tech findLayer $tech_max_routing_layer] getRoutingLevel]} {
+    error "finish: supply pins on $layer, a signal layer"
+  }
+  regsub -all "\n    LAYER $layer ;\n(     RECT\[^\n\]*\n)+" $obstructions "\n" obstructions
+}
+set channel [open $block_dir/$top.lef w]
+puts -nonewline $channel [string range $abstract 0 $start-1]$obstructions
+close $channel
+
 # GDS
 # KLayout finds the .lyt's LEF files from the DEF's folder, so the run-time
 # copy of the platform's .lyt lists them relative to it. A wrong path only
@@ -116,26 +178,46 @@ exec klayout -zz \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "finish: [expr {[clock seconds] - $start_time}] s to the GDS"
 
-# LIBERTY VIEWS
-# The three corner sessions run side by side, each with its own log, and
-# the stage fails if any of them does.
-set sessions {}
-foreach corner {SS TT FF} {
-  set ::env(FINISH_CORNER) $corner
-  set log $block_dir/logs/6_finish_$corner.log
-  file mkdir [file dirname $log]
-  lappend sessions $corner [open "|openroad -threads 2 -exit flow/lib/finish.tcl >& $log" w] $log
+# TIMING VIEWS
+# The Liberty view of each corner and the SDC of each mode are written in
+# sessions of their own, on two threads each and as many at a time as the
+# stage's threads allow. The stage fails if any of them does.
+proc wait_for {sessions} {
+  set failed {}
+  foreach {name channel log view} $sessions {
+    if {[catch {close $channel}]} {
+      lappend failed "$name ($log)"
+    } elseif {![file exists $view]} {
+      lappend failed "$name wrote no view ($log)"
+    }
+  }
+  return $failed
 }
-unset ::env(FINISH_CORNER)
+
+set views {}
+foreach corner {SS TT FF} {
+  lappend views FINISH_CORNER $corner $block_dir/${top}_$corner.lib
+}
+foreach mode {func shift} {
+  lappend views FINISH_MODE $mode $block_dir/${top}_$mode.sdc
+}
+set parallel [expr {max(1, [info exists ::env(THREADS)] ? $::env(THREADS) / 2 : 1)}]
+set running {}
 set failed {}
-foreach {corner channel log} $sessions {
-  if {[catch {close $channel} message]} {
-    lappend failed "$corner ($log)"
-  } elseif {![file exists $block_dir/${top}_$corner.lib]} {
-    lappend failed "$corner wrote no view ($log)"
+foreach {key name view} $views {
+  file delete $view
+  set log $block_dir/logs/6_finish_$name.log
+  file mkdir [file dirname $log]
+  set ::env($key) $name
+  lappend running $name [open "|openroad -threads 2 -exit flow/lib/finish.tcl >& $log" w] $log $view
+  unset ::env($key)
+  if {[llength $running] == 4 * $parallel} {
+    lappend failed {*}[wait_for $running]
+    set running {}
   }
 }
+lappend failed {*}[wait_for $running]
 if {[llength $failed]} {
-  error "finish: Liberty views failed: [join $failed {, }]"
+  error "finish: timing views failed: [join $failed {, }]"
 }
-puts "finish: Liberty views for SS, TT and FF"
+puts "finish: Liberty views for SS, TT and FF, SDC for func and shift"
