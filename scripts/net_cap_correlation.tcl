@@ -1,20 +1,44 @@
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/salmon_pal"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$block_dir/6_final.odb"}]
+set grt_odb [expr {[info exists ::env(GRT_ODB)] ? $::env(GRT_ODB) : "$block_dir/5_1_grt.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$block_dir/6_final.spef"}]
 set setup [expr {[info exists ::env(TECH_SETUP)] ? $::env(TECH_SETUP) : "build/tech/setup.tcl"}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$block_dir/net_cap_correlation.rpt"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set min_length_um 30.0
 set tolerance 0.10
 set required_share 0.90
+set required_found 0.95
 
-# Wire capacitance of each routed signal and clock net over 30 um: the global
-# route estimate from the set-up's per-layer RC, judged against extraction,
-# and the placement estimate beside it. A net counts under the layer that
-# holds most of its routed length. Three figures explain a miss without
-# deciding it: the routed wires' own lengths priced at the same per-layer RC
-# (what a perfect router estimate would give), the coupling share of the
-# extracted capacitance, and the global route estimate of the short nets
-# that the verdict leaves out.
+# Wire capacitance of each routed signal and clock net over 30 um, coupling
+# counted in full and pin loads left out. The estimate judged is the global
+# route stage's: its global routes priced GCell by GCell from the kit's
+# extraction rules (flow/lib/net_estimate.tcl), made on the stage's own
+# database in a session of its own and matched to the final nets by name. A
+# net counts under the layer that holds most of its routed length. Beside it
+# stand, without deciding, the set-up's per-layer RC on the final database's
+# global routes and on its placement, the routed wires' own lengths at that
+# RC, the coupling share of the extracted capacitance, and the short nets.
+
+# GLOBAL ROUTE STAGE ESTIMATE
+if {[info exists ::env(NET_ESTIMATE_SPEF)]} {
+  if {[catch {
+    source $setup
+    source flow/lib/net_estimate.tcl
+    foreach lib [concat $tech_libraries(SS) $tech_macro_libraries] {
+      read_liberty $lib
+    }
+    read_db $grt_odb
+    set rc_script [file join [file dirname $setup] [file tail $tech_rc_script]]
+    source $rc_script
+    estimate_net_parasitics $tech_platform_dir/rcx_patterns.rules $rc_script $::env(NET_ESTIMATE_SPEF)
+  } message]} {
+    puts "FAIL net capacitance correlation: global route estimate: $message"
+    exit 1
+  }
+  exit 0
+}
+
 proc wire_caps {} {
   set caps {}
   foreach net [get_nets *] {
@@ -76,11 +100,22 @@ proc spef_coupling {spef wanted} {
 }
 
 if {[catch {
-  foreach path [list $odb $spef $setup] {
+  foreach path [list $odb $grt_odb $spef $setup] {
     if {![file exists $path]} {
       error "no $path"
     }
   }
+
+  set estimate_spef [file rootname $report_file]_estimate.spef
+  set estimate_log [file rootname $report_file]_estimate.log
+  file delete $estimate_spef
+  set ::env(NET_ESTIMATE_SPEF) $estimate_spef
+  set status [catch {exec timeout 1500 openroad -no_splash -threads $threads -exit [info script] >& $estimate_log}]
+  unset ::env(NET_ESTIMATE_SPEF)
+  if {$status || ![file exists $estimate_spef]} {
+    error "no global route estimate from $grt_odb, see $estimate_log"
+  }
+
   source $setup
   foreach lib [concat $tech_libraries(SS) $tech_macro_libraries] {
     read_liberty $lib
@@ -88,22 +123,10 @@ if {[catch {
   read_db $odb
 
   # The set-up names its RC script relative to the flow's run folder, and the
-  # generator always writes it beside the set-up. With FAULT=1 every layer's
-  # capacitance reads 25% high.
+  # generator always writes it beside the set-up.
   set channel [open [file join [file dirname $setup] [file tail $tech_rc_script]] r]
   set rc_text [read $channel]
   close $channel
-  if {[info exists ::env(FAULT)] && $::env(FAULT)} {
-    set scaled {}
-    foreach line [split $rc_text \n] {
-      if {[regexp {^(.* -capacitance )(\S+)(.*)$} $line -> head value tail]} {
-        set line "$head[expr {1.25 * $value}]$tail"
-      }
-      lappend scaled $line
-    }
-    set rc_text [join $scaled \n]
-    puts "fault: layer capacitance 25% high"
-  }
   eval $rc_text
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -160,12 +183,27 @@ if {[catch {
     error "$odb holds no global routes"
   }
   estimate_parasitics -global_routing
-  set global_route [wire_caps]
+  set layer_rc [wire_caps]
   estimate_parasitics -placement
   set placement [wire_caps]
   set coupling [spef_coupling $spef $routed]
   if {[dict size $coupling] < [dict size $routed] / 2} {
     error "only [dict size $coupling] of [dict size $routed] long nets found in $spef"
+  }
+
+  # With FAULT=1 the global route estimate reads 25% high.
+  set net_estimate {}
+  set scale 1.0
+  if {[info exists ::env(FAULT)] && $::env(FAULT)} {
+    set scale 1.25
+    puts "fault: global route estimate 25% high"
+  }
+  dict for {name caps} [spef_coupling $estimate_spef $routed] {
+    dict set net_estimate $name [sta::capacitance_ui_sta [expr {$scale * ([lindex $caps 0] + [lindex $caps 1])}]]
+  }
+  set found [dict size $net_estimate]
+  if {$found < $required_found * [dict size $routed]} {
+    error "only $found of [dict size $routed] long nets have a global route estimate in $estimate_spef"
   }
 } message]} {
   puts "FAIL net capacitance correlation: $message"
@@ -184,13 +222,14 @@ dict for {name layer} $routed {
     puts "FAIL net capacitance correlation: $name has no extracted capacitance in $spef"
     exit 1
   }
-  foreach {estimate caps} [list global_route $global_route placement $placement routed_wires $geometry] {
+  foreach {estimate caps} [list net_estimate $net_estimate layer_rc $layer_rc placement $placement routed_wires $geometry] {
+    if {![dict exists $caps $name]} continue
     set error [expr {[dict get $caps $name] / $reference - 1.0}]
     foreach group [list all $layer] {
       dict lappend figures $estimate,$group $error
     }
   }
-  set error [expr {[dict get $global_route $name] / [dict get $geometry $name] - 1.0}]
+  set error [expr {[dict get $layer_rc $name] / [dict get $geometry $name] - 1.0}]
   foreach group [list all $layer] {
     dict lappend topology $group $error
   }
@@ -203,7 +242,7 @@ dict for {name layer} $routed {
   }
 }
 
-# Short nets, by routed length, with the same global route estimate
+# Short nets, by routed length, with the per-layer RC estimate
 set bins {0 2 5 10 30}
 set short {}
 dict for {name length} $net_lengths {
@@ -211,8 +250,8 @@ dict for {name length} $net_lengths {
   set reference [expr {[dict exists $extracted $name] ? [dict get $extracted $name] : 0}]
   if {$reference <= 0} continue
   for {set index [expr {[llength $bins] - 2}]} {$index > 0 && $length < [lindex $bins $index]} {incr index -1} {}
-  dict lappend short $index [expr {[dict get $global_route $name] / $reference - 1.0}]
-  dict set short_sums $index [expr {([dict exists $short_sums $index] ? [dict get $short_sums $index] : 0.0) + [dict get $global_route $name] - $reference}]
+  dict lappend short $index [expr {[dict get $layer_rc $name] / $reference - 1.0}]
+  dict set short_sums $index [expr {([dict exists $short_sums $index] ? [dict get $short_sums $index] : 0.0) + [dict get $layer_rc $name] - $reference}]
 }
 
 proc quantile {values fraction} {
@@ -229,25 +268,26 @@ proc summary {errors tolerance} {
     }
     set sum [expr {$sum + $error}]
   }
-  set median [quantile $errors 0.5]
-  return [list [llength $errors] [expr {double($within) / [llength $errors]}] [expr {$sum / [llength $errors]}] $median]
+  return [list [llength $errors] [expr {double($within) / [llength $errors]}] [expr {$sum / [llength $errors]}] \
+    [quantile $errors 0.5] [quantile $errors 0.1] [quantile $errors 0.9]]
 }
 
 # REPORT
 set report [open $report_file w]
 set groups [concat all [lsort [lsort -unique [dict values $routed]]]]
-puts $report "estimate against extraction, routed nets over $min_length_um um"
-puts $report "estimate      layer   nets  within 10%   mean error  median error"
-foreach estimate {global_route placement routed_wires} {
+puts $report "estimate against extraction, routed nets over $min_length_um um ($found of [dict size $routed] with a global route stage estimate)"
+puts $report "estimate      layer   nets  within 10%   mean error  median error   p10 error   p90 error"
+foreach estimate {net_estimate layer_rc placement routed_wires} {
   foreach group $groups {
-    lassign [summary [dict get $figures $estimate,$group] $tolerance] count share mean median
-    puts $report [format "%-13s %-5s %6d  %8.1f%%  %+10.1f%%  %+11.1f%%" $estimate $group $count \
-      [expr {100 * $share}] [expr {100 * $mean}] [expr {100 * $median}]]
+    if {![dict exists $figures $estimate,$group]} continue
+    lassign [summary [dict get $figures $estimate,$group] $tolerance] count share mean median low high
+    puts $report [format "%-13s %-5s %6d  %8.1f%%  %+10.1f%%  %+11.1f%%  %+9.1f%%  %+9.1f%%" $estimate $group $count \
+      [expr {100 * $share}] [expr {100 * $mean}] [expr {100 * $median}] [expr {100 * $low}] [expr {100 * $high}]]
   }
 }
 
 puts $report ""
-puts $report "global route estimate against the routed wires at the same RC, and coupling in the extraction ([dict size $coupling] of [dict size $routed] nets found in the SPEF)"
+puts $report "per-layer RC estimate against the routed wires at the same RC, and coupling in the extraction ([dict size $coupling] of [dict size $routed] nets found in the SPEF)"
 puts $report "layer   within 10%  median   coupling share p10/p50/p90   coupling fF/um p10/p50/p90"
 foreach group $groups {
   lassign [summary [dict get $topology $group] $tolerance] count share mean median
@@ -261,7 +301,7 @@ foreach group $groups {
 }
 
 puts $report ""
-puts $report "global route estimate of the nets under $min_length_um um"
+puts $report "per-layer RC estimate of the nets under $min_length_um um"
 puts $report "length (um)    nets   error p10  median    p90   excess (fF)"
 for {set index 0} {$index < [llength $bins] - 1} {incr index} {
   if {![dict exists $short $index]} continue
@@ -274,12 +314,13 @@ close $report
 puts [exec cat $report_file]
 
 # VERDICT
-# The global route estimate is judged over all nets and on each layer.
-lassign [summary [dict get $figures global_route,all] $tolerance] count share
+# The global route stage estimate is judged over all nets and on each layer.
+lassign [summary [dict get $figures net_estimate,all] $tolerance] count share
 set worst_layer ""
 set failed [expr {$share < $required_share}]
 foreach layer [lsort -unique [dict values $routed]] {
-  lassign [summary [dict get $figures global_route,$layer] $tolerance] layer_count layer_share
+  if {![dict exists $figures net_estimate,$layer]} continue
+  lassign [summary [dict get $figures net_estimate,$layer] $tolerance] layer_count layer_share
   if {$worst_layer eq "" || $layer_share < $worst_share} {
     lassign [list $layer $layer_count $layer_share] worst_layer worst_count worst_share
   }
@@ -288,7 +329,7 @@ foreach layer [lsort -unique [dict values $routed]] {
   }
 }
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
-puts [format "%s net capacitance correlation: %.1f%% of %d routed nets over %.0f um within %.0f%% of extracted, worst layer %s %.1f%% of %d (required %.0f%% overall and on each layer)" \
-  $verdict [expr {100 * $share}] $count $min_length_um [expr {100 * $tolerance}] \
+puts [format "%s net capacitance correlation: global route stage estimate within %.0f%% of extracted for %.1f%% of %d routed nets over %.0f um, worst layer %s %.1f%% of %d (required %.0f%% overall and on each layer)" \
+  $verdict [expr {100 * $tolerance}] [expr {100 * $share}] $count $min_length_um \
   $worst_layer [expr {100 * $worst_share}] $worst_count [expr {100 * $required_share}]]
 exit [expr {$failed ? 1 : 0}]
