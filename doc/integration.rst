@@ -4,10 +4,167 @@ Salmon-PAL integration notes
 Salmon-PAL is the palette and ACT mode-decision engine of the encode pipe.
 One copy sits in each pipe, between the prediction stage on its west edge
 and the transform and entropy stage on its east edge. It is one flat hard
-block on ASAP7 with two asynchronous clocks, 11 SRAM macros and its own
-power mesh. These notes give what the chip must provide and what it can
-rely on. The ports and the register map are in the Salmon-PAL interface,
-and the function and the schedule are in the Salmon-PAL specification.
+block on ASAP7, 289.44 x 144.72 um, with two asynchronous clocks, 11 SRAM
+macros and its own power mesh up to M9. These notes give the views that
+the chip receives, what the chip must provide and what it can rely on.
+The ports and the register map are in the Salmon-PAL interface, and the
+function and the schedule are in the Salmon-PAL specification.
+
+Figures marked run10 come from run10's routed database (commit 232a2ac),
+read through the present finish stage and the read-back check. They will
+be replaced by those of the release run.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of the final database into
+``build/salmon_pal/handoff/`` and reads them back as a top would. ``make
+signoff`` builds them as one of its steps. The finish stage writes every
+view from ``6_final.odb`` and its extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``salmon_pal.gds``
+     - streamed by KLayout with the platform's layer map (``asap7.lyt``).
+       The fakeram macros are empty cells, since the kit has no layout for
+       them, and the chip's GDS merge must allow for that.
+   * - LEF
+     - ``salmon_pal.lef``
+     - abstract, class BLOCK. Signal pins on M4 to M7 at the edges, M1 to
+       M8 obstructed over the whole block, ``VDD`` and ``VSS`` on the M9
+       straps.
+   * - Liberty
+     - ``salmon_pal_SS.lib``, ``salmon_pal_TT.lib``, ``salmon_pal_FF.lib``
+     - functional mode, one corner per file, each written in a session with
+       only that corner loaded. ``VDD`` and ``VSS`` are supply pins.
+   * - netlist
+     - ``salmon_pal.v``
+     - flat, filler and tap cells left out (run10: 100,585 instances)
+   * - SPEF
+     - ``salmon_pal.spef``
+     - one extraction, for every corner (see below)
+   * - SDC
+     - ``salmon_pal_func.sdc``, ``salmon_pal_shift.sdc``
+     - the block's constraints of each mode, with the port delays
+       referenced to the register nearest the mean clock arrival
+   * - scan
+     - ``scan_chains.txt``
+     - the order of the 16 chains
+
+The kit's extraction rules (``rcx_patterns.rules``) hold a single density
+model, so ASAP7 has one RC corner. There is no slow or fast SPEF to give.
+The one extraction serves SS, TT and FF, in the flow and at sign-off alike.
+The sign-off run of run10 wrote its SS, TT and FF parasitics from the same
+rules, and they equal ``6_final.spef`` apart from the date line.
+
+The read-back (``scripts/handoff_readback.tcl``) reads the LEF, each
+Liberty view and a top netlist that holds the block in OpenROAD, links the
+netlist view against the kit's LEF and Liberty, and times the block flat in
+OpenSTA from the netlist and the SPEF at SS and FF. It fails when the port
+names and directions of the netlist, the LEF and the views differ, when a
+pin, an obstruction or a supply pin is out of place, or when a port's
+figure through a Liberty view differs from the flat figure by more than
+5 ps. Its report is ``handoff/readback.rpt``. On run10 it gave these worst
+differences (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - port group
+     - figure
+     - SS
+     - FF
+     - note
+   * - west inputs
+     - setup, hold
+     - 0.0, 0.0
+     - 0.0, 0.0
+     -
+   * - north inputs
+     - setup, hold
+     - 0.0, 0.0
+     - 0.0, 0.0
+     -
+   * - scan inputs
+     - setup, hold
+     - 0.0, 0.0
+     - 0.0, 0.0
+     -
+   * - east outputs
+     - clock-to-output
+     - -0.7
+     - -0.8
+     -
+   * - north outputs
+     - clock-to-output
+     - -0.6
+     - -0.6
+     -
+   * - scan outputs
+     - clock-to-output
+     - -0.6
+     - -0.5
+     -
+   * - all outputs
+     - earliest output
+     - up to +27.8
+     - up to +14.8
+     - known, see below
+   * - resets
+     - setup
+     - +352.8
+     - +210.7
+     - known, see below
+
+With the slow view read in place of the fast one (``FAULT=1``) the check
+failed by up to 314 ps. An FF view written with the kit's driving cell on
+the clock ports failed it by up to 11 ps.
+
+Pins and layers
+---------------
+
+Positions are along the edge, from the south-west corner, in um (run10).
+Each group alternates between its two layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 16 34
+
+   * - edge
+     - pins, in order
+     - layers
+     - position
+   * - west
+     - ``west_pix[191:0]``, ``west_pix_valid``, ``west_hdr[31:0]``,
+       ``west_hdr_valid``
+     - M4, M6
+     - 5.0 to 139.7, bit 0 at the south end
+   * - east
+     - ``east_data[127:0]``, ``east_side[15:0]``, ``east_valid``
+     - M4, M6
+     - 5.0 to 139.7, bit 0 at the south end
+   * - north
+     - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``, ``rst_reg_n``, ``reg_clk``,
+       ``rst_core_n``, ``core_clk``
+     - M5, M7
+     - 44.6 to 125.4, from the west
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5, M7
+     - 30.3 to 125.4, from the west
+
+Signals of the block use M1 to M7, and its own power mesh uses M7, M8 and
+M9, so the chip routes no signal over the block. The LEF obstructs M1 to M8
+whole. M9 carries only the supply pins, and the chip's M9 straps over the
+block must land on them.
 
 Clocks
 ------
@@ -27,13 +184,151 @@ Clocks
      - the reg_clk side of the register port (86 registers)
 
 The two clocks are asynchronous, and no phase relation between them is
-needed. The block has no generated clocks. Its clock gates are inside the
-units.
+needed. The block has no generated clocks, and its clock gates are inside
+the units. The register port needs a ``reg_clk`` period of at least four
+``core_clk`` periods, as derived in the Salmon-PAL specification, section
+Clocking, resets and test. The testbench runs only the ratio of 10.
 
-The register port needs ``reg_clk`` to be slower than ``core_clk``. The
-``reg_clk`` period must be at least four ``core_clk`` periods. The bound is
-derived in the Salmon-PAL specification, section Clocking, resets
-and test. The testbench runs only the ratio of 10 (1.0 ns and 10 ns).
+The chip balances its clock tree to the block's insertion delay, from an
+ideal edge at the block's pin to the mean arrival at its registers (clock
+gates and lockup latches left out). The port budgets below count from that
+mean. Run10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - clock
+     - SS: mean (range)
+     - FF: mean (range)
+   * - ``core_clk``
+     - 312.5 ps (252.4 to 370.6)
+     - 196.4 ps (159.8 to 248.6)
+   * - ``reg_clk``
+     - 355.2 ps (348.6 to 359.7)
+     - 210.5 ps (203.9 to 215.1)
+
+Sign-off reads the same means with a BUFx4 driving the clock pin, which
+adds its own delay: 340.8 and 207.3 ps for ``core_clk``, 368.4 and
+216.0 ps for ``reg_clk``.
+
+Port timing
+-----------
+
+The budgets are those of the block's constraints, counted from the mean
+clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 12 28
+
+   * - interface
+     - ports
+     - clock
+     - budget (max, min)
+   * - west
+     - ``west_hdr_valid``, ``west_hdr``, ``west_pix_valid``, ``west_pix``
+     - core_clk
+     - input delay 400 ps, 0
+   * - east
+     - ``east_valid``, ``east_data``, ``east_side``
+     - core_clk
+     - output delay 500 ps, 0
+   * - north
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - input delay 4.0 ns, 0
+   * - north
+     - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - output delay 4.0 ns, 0
+   * - scan, functional use
+     - ``scan_in``, ``scan_out``
+     - core_clk
+     - 400 ps in, 500 ps out
+
+* The block assumes a BUFx4 driver on every input and a 10 fF load on every
+  output, with a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
+* The registers on port paths lie within 30 ps of the mean arrival, and
+  the clock tree stage reports their spread.
+* West and east traffic is valid-only, with no backpressure. The east
+  outputs come straight from registers, and ``east_data`` and ``east_side``
+  are zero while ``east_valid`` is low. 23 bits of ``west_hdr`` (9 to 31)
+  are not read.
+* The requester drives the north inputs from ``reg_clk``, and ``reg_ack``
+  and ``reg_rdata`` come from ``reg_clk`` registers.
+
+As built, from an ideal clock edge at the block's pin with a 10 fF load
+and no derate, run10 gives these figures (ps). A negative setup means
+that data may arrive after the edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 32 32
+
+   * - group
+     - figure
+     - SS
+     - FF
+   * - west
+     - setup, hold
+     - -174.0 to -41.9, 102.9 to 211.7
+     - -130.2 to -48.2, 70.3 to 154.6
+   * - north in
+     - setup, hold
+     - -219.6 to -184.0, 220.8 to 256.0
+     - -141.3 to -126.3, 147.6 to 162.4
+   * - scan in
+     - setup, hold
+     - -188.6 to -70.1, 133.5 to 239.3
+     - -127.6 to -48.3, 83.3 to 153.5
+   * - east
+     - clock-to-output
+     - 413.6 to 577.4
+     - 242.0 to 334.1
+   * - north out
+     - clock-to-output
+     - 499.9 to 582.7
+     - 283.6 to 318.4
+   * - scan out
+     - clock-to-output
+     - 474.7 to 742.6
+     - 288.1 to 457.4
+   * - resets
+     - path to the synchronizers
+     - 187.9 to 288.1
+     - 91.9 to 135.3
+
+Using the Liberty views
+-----------------------
+
+Each view holds, per input, one setup and one hold value against the
+clock pin, and per output one clock-to-output table over the load. These
+agree with the flat figures within 1 ps, but some properties of the model
+must be allowed for at the chip:
+
+* The views carry no derate. The block's 5% (10% on the macros) moves its
+  own port figures by up to 28 ps at SS and 18 ps at FF on inputs, and by
+  up to 37 and 23 ps on outputs. The chip adds this as margin, or times the
+  block flat.
+* The views hold the late clock-to-output only, and use it for hold too.
+  The earliest output is up to 27.8 ps (SS) and 14.8 ps (FF) sooner on the
+  east and scan outputs, and 18.0 and 8.7 ps on the north outputs, so the
+  chip's hold at a receiving register must keep that margin.
+* The arcs assume an ideal clock edge at the pin. The views are written
+  without a driving cell on purpose, since it would be counted into every
+  arc and then again by the chip's own buffer.
+* The reset arcs are not the block's bound. The block bounds each reset
+  from its pin to the synchronizer's clear pins, without clock latency, to
+  one ``core_clk`` cycle, and the model turns that into a setup arc that
+  counts the latency. It reads 353 ps (SS) and 211 ps (FF) more lenient
+  than the bound. The chip bounds the resets itself: the block's own share
+  is in the table above, so 712 ps at SS remain for the path up to the pin.
+* The views cover functional mode, with ``test_mode`` and ``scan_en`` low.
+  Shift is timed flat, from the netlist, the SPEF and the shift SDC.
+
+Flat timing in OpenSTA reads ``salmon_pal.v`` after the chip's netlist and
+``salmon_pal.spef`` with ``read_spef -path`` for each copy.
 
 Resets
 ------
@@ -78,49 +373,6 @@ A register clock reset alone:
 * The first access after the reset is forwarded once the core has finished
   any earlier one.
 * The core, its registers and the west and east traffic carry on.
-
-Port timing
------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 46 12 28
-
-   * - interface
-     - ports
-     - clock
-     - budget (max, min)
-   * - west
-     - ``west_hdr_valid``, ``west_hdr``, ``west_pix_valid``, ``west_pix``
-     - core_clk
-     - input delay 400 ps, 0
-   * - east
-     - ``east_valid``, ``east_data``, ``east_side``
-     - core_clk
-     - output delay 500 ps, 0
-   * - north
-     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - reg_clk
-     - input delay 4.0 ns, 0
-   * - north
-     - ``reg_ack``, ``reg_rdata``
-     - reg_clk
-     - output delay 4.0 ns, 0
-   * - scan, functional use
-     - ``scan_in``, ``scan_out``
-     - core_clk
-     - 400 ps in, 500 ps out
-
-* Budgets count from the mean arrival of the clock at the block's
-  registers. The registers on port paths must lie within 30 ps of that
-  mean, and the clock tree stage reports their spread.
-* The block assumes a BUFx4 driver on every input and a 10 fF load on every
-  output, with a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
-* West and east traffic is valid-only, with no backpressure. The east
-  outputs come straight from registers, and ``east_data`` and ``east_side``
-  are zero while ``east_valid`` is low.
-* The requester drives the north inputs from ``reg_clk``, and ``reg_ack``
-  and ``reg_rdata`` come from ``reg_clk`` registers.
 
 Latency and throughput
 ----------------------
@@ -207,106 +459,65 @@ functional use. In test mode the reset synchronizers are bypassed, so the
 reset pins drive the registers' resets directly, and every clock gate is
 open. ``scan_en`` selects shift.
 
-* There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched
-  after placement and balanced within 10%. The flow writes the chain order
-  to ``scan_chains.txt`` beside the views.
-* Shift runs at 10 ns (100 MHz). ``core_clk`` and ``reg_clk`` must come
-  from one tester source, because the shift constraints time both pins as
-  one clock.
-* Every input and output, the reset pins included, has a 4.0 ns budget
-  against the shift clock.
-* The ``reg_clk`` registers sit at the end of one chain, behind a lockup
-  latch that is open while ``core_clk`` is low.
-* The four flops of the two reset synchronizers clear asynchronously and
-  are not on the chains.
-* In functional use the chip holds ``test_mode`` and ``scan_en`` low.
-  ``scan_out`` then follows the last register of each chain and carries no
-  meaning.
-
-Physical
---------
-
-The figures below are the flow's settings. The sizes of a build follow
-from its synthesized cell area, and the floorplan stage prints them. The
-Salmon-PAL specification derives them in section Floorplan.
-
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - item
-     - flow setting
-   * - outline
-     - die exactly 2:1, core sized for 52% starting utilization of cells
-       and macros, 2.16 um from core to die at the north and south edges
-   * - west pins
-     - ``west_*`` on M4 and M6, in bit order along the west edge, 5 um
-       clear of the corners
-   * - east pins
-     - ``east_*`` on M4 and M6, in bit order along the east edge, 5 um clear
-       of the corners
-   * - north pins
-     - ``reg_*``, ``rst_reg_n``, ``reg_clk``, ``rst_core_n`` and
-       ``core_clk`` on M5 and M7, from 15% to 45% of the core width from the
-       west
-   * - south pins
-     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` on M5 and
-       M7, from 10% to 45% of the core width from the west
-   * - signal layers
-     - M2 to M7, with M1 for pin access only, and clocks on M4 to M7
-   * - power
-     - mesh on M7, M8 and M9 at a 21.6 um pitch, with M8 and M9 stripes
-       1.6 um wide, and ``VDD`` and ``VSS`` pins on the M9 stripes over the
-       whole block
-   * - macros
-     - 11 fakeram macros of the kit, which have typical timing views only
-       and no layout
+   * - port
+     - use
+   * - ``test_mode``
+     - high for the whole scan test, low in functional use
+   * - ``scan_en``
+     - high in shift, low in capture and in functional use
+   * - ``scan_in[15:0]``
+     - chain inputs, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``
+   * - ``scan_out[15:0]``
+     - chain outputs. In functional use they follow the last register of
+       each chain and carry no meaning.
 
-The abstract LEF obstructs every layer that the block uses, so the chip
-routes no signal over the block.
+* The 16 chains are stitched after placement and balanced within 10%
+  (run10: 654 to 655 flops each, 10,467 in all). ``scan_chains.txt`` gives
+  their order.
+* Shift runs at 10 ns (100 MHz). ``core_clk`` and ``reg_clk`` must come
+  from one tester source, because the shift constraints time both pins as
+  one clock. Every input and output, the reset pins included, has a 4.0 ns
+  budget against it. Run10 signed off shift with +4.82 ns of setup slack
+  at SS and +5.9 ps (SS) and +3.3 ps (FF) of hold slack.
+* The ``reg_clk`` registers sit at the end of one chain, behind a lockup
+  latch that is open while ``core_clk`` is low.
+* The four flops of the two reset synchronizers clear asynchronously and
+  are not on the chains.
 
-The specification's IR-drop limit for the block is a static drop of 3% per
-rail at the workload's power, from the block's M9 pins. The macros count at
-3.0 mW per 256x128, 2.0 mW per 256x64 and 1.2 mW per 128x64 and 256x32,
-21.2 mW in all.
+Power
+-----
 
-* The drop in the chip grid up to the block's M9 pins adds to the block's
-  own drop. The chip's limit is therefore shared between the levels, and the
-  chip grid may use only what is left after the block's 3%.
-* The block's drop is computed with every M9 pin fed, so the chip grid
-  connects to each of them.
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide at a
+pitch of 21.6 um for each net, running north to south from 2.15 to
+142.57 um. There are 13 ``VDD`` straps, the first at 6.13 um from the west
+edge, and 14 ``VSS`` straps, the first at 2.93 um. M8 holds the block's
+east to west straps under them. The chip feeds every M9 pin, since the
+block's drop is computed with all of them fed.
 
-Hand-off views
---------------
+The specification's limit is a static drop of 3% per rail. The drops of
+the chip's grid up to the block's pins and of the block's own grid add, so
+the limit is shared between the levels. At sign-off run10's block used
+1.58% on ``VDD`` and 1.50% on ``VSS``, at the workload's power, which
+leaves the chip's grid 1.42% and 1.50% where the chip holds the sum to the
+same 3%.
 
-The flow's finish stage writes the views into ``build/salmon_pal/`` from
-the routed block.
+Estimates
+---------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 30 58
+The kit's fakeram macros have one typical timing view and no layout. The
+flow and sign-off use that view at every corner, with a derate of 10%, and
+the specification's macro power (3.0 mW per 256x128, 2.0 mW per 256x64 and
+1.2 mW per 128x64 and 256x32).
 
-   * - view
-     - file
-     - note
-   * - GDS
-     - ``6_final.gds``
-     - the fakeram macros are empty cells, since the kit has no layout
-       for them
-   * - LEF
-     - ``salmon_pal.lef``
-     - abstract with every used layer obstructed
-   * - Liberty
-     - ``salmon_pal_SS.lib``, ``salmon_pal_TT.lib``, ``salmon_pal_FF.lib``
-     - functional mode, from the extracted parasitics. Arcs through the
-       macros rest on their typical views and are estimates.
-   * - netlist
-     - ``6_final.v``
-     - filler and tap cells left out
-   * - SPEF
-     - ``6_final.spef``
-     - one extraction rule set, used for every corner
-   * - SDC
-     - ``6_final.sdc``
-     - functional mode as the flow read it. The shift mode is in the
-       block's shift constraints.
+* The block's own slack at SS and FF rests on these views wherever a path
+  starts or ends at a macro, so run10's sign-off slack (setup +4.4 ps at
+  SS, hold +5.9 ps at SS and +3.3 ps at FF) is an estimate.
+* The IR drop figures rest on the specification's macro power and are
+  estimates.
+* No port path starts or ends at a macro (checked at FF on run10's netlist
+  over all 920 port path ends), so the port figures, the Liberty views and
+  the insertion delays above do not depend on the macro views.
