@@ -74,21 +74,24 @@ check took 2 minutes 54 seconds::
 
    FAIL net capacitance correlation: global route stage estimate within 10% of extracted for 60.6% of 7575 routed nets over 30 um, worst layer M7 25.0% of 4 (required 90% overall and on each layer)
 
-======  =====  ==========================  ==========================  ==========
-layer   nets   per-layer RC: within 10%,   GCell price: within 10%,    coupling
-               median (p10, p90)           median (p10, p90)           share
-======  =====  ==========================  ==========================  ==========
-M2      1,198  55.6%, +2.4% (-10.5, +29.6)  70.4%, -1.9% (-15.6, +10.7)  52%
-M3      2,672  63.0%, -3.4% (-14.0, +14.9)  81.6%, +1.2% (-6.8, +14.2)   57%
-M4      1,701  55.0%, +3.3% (-11.1, +29.1)  42.2%, -11.1% (-24.1, +1.8)  59%
-M5      610    31.3%, +16.8% (-10.7, +54.5) 48.4%, -4.9% (-20.2, +18.5)  48%
-M6      1,398  40.9%, +2.0% (-22.7, +48.4)  39.6%, +1.2% (-20.4, +44.9)  65%
-M7      4      75.0%, +2.6% (+0.9, +4.7)    25.0%, -17.6% (-24.0, -13.6) 17%
-all     7,583  53.4%, +0.5% (-13.1, +32.4)  60.6%, -1.9% (-18.6, +16.0)  57%
-======  =====  ==========================  ==========================  ==========
+=====  =====  =============  =====================  ================  =======================  ========
+layer  nets   RC within 10%  RC median (p10, p90)   GCell within 10%  GCell median (p10, p90)  coupling
+=====  =====  =============  =====================  ================  =======================  ========
+M2     1,198  55.6%          +2.4% (-10.5, +29.6)   70.4%             -1.9% (-15.6, +10.7)     52%
+M3     2,672  63.0%          -3.4% (-14.0, +14.9)   81.6%             +1.2% (-6.8, +14.2)      57%
+M4     1,701  55.0%          +3.3% (-11.1, +29.1)   42.2%             -11.1% (-24.1, +1.8)     59%
+M5     610    31.3%          +16.8% (-10.7, +54.5)  48.4%             -4.9% (-20.2, +18.5)     48%
+M6     1,398  40.9%          +2.0% (-22.7, +48.4)   39.6%             +1.2% (-20.4, +44.9)     65%
+M7     4      75.0%          +2.6% (+0.9, +4.7)     25.0%             -17.6% (-24.0, -13.6)    17%
+all    7,583  53.4%          +0.5% (-13.1, +32.4)   60.6%             -1.9% (-18.6, +16.0)     57%
+=====  =====  =============  =====================  ================  =======================  ========
 
-The GCell price removes most of the per-layer RC's optimism on M2 and M5
-and narrows the spread on every layer but M6. A scratch comparison of the
+RC is the set-up's per-layer RC, GCell the new price, and the coupling
+share is the extraction's at the median.
+
+The GCell price removes most of the per-layer RC's excess on M2 and M5
+and narrows the spread between the 10th and 90th percentile on M2 to M6,
+least on M6. A scratch comparison of the
 same data per um (the estimate over its global route length, the
 extraction over the routed length) gives a correlation of 0.63 to 0.81
 between the two on M2 to M5 and 0.37 on M6. Three faults remain:
