@@ -229,6 +229,8 @@ proc net_estimate::occupancy {level x y} {
   variable gcell_size
   variable grid
   set share [dict get $power_share $level]
+
+  # Only M2 to M7 carry global routes; the layers outside hold power alone.
   if {$level < 2 || $level > 7} {
     return $share
   }
