@@ -363,6 +363,9 @@ proc net_estimate::net_ratios {rules_file layer_caps} {
       dict set ratios [string map {\\ {}} [$net getName]] [list [expr {$priced / $reference}] $priced $coupled $length]
     }
   }
+  if {![dict size $ratios]} {
+    error "no global route guides in the database"
+  }
   return $ratios
 }
 
