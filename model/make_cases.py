@@ -652,6 +652,83 @@ def make_after_reset(columns):
     return case, outcome
 
 
+# PARITY
+def escape_leaves(rng, fresh, columns, escape_leaves_at):
+    """Sixteen 8x8 leaves of `columns` colors; the listed leaves get two escapes a group once full."""
+    pixels = []
+    for leaf in range(16):
+        leaf_pixels = run_pixels(rng, fresh.take(columns), 64)
+        if leaf in escape_leaves_at:
+            for g in range((columns + 3) // 4, 16):
+                escapes = fresh.take(2)
+                leaf_pixels[4 * g + 1] = escapes[0]
+                leaf_pixels[4 * g + 3] = escapes[1]
+        pixels.extend(leaf_pixels)
+    return groups_from_pixels(pixels, [GRAY] * 1024)
+
+
+def single_leaf(colors):
+    image = flat(colors[0])
+    for y in range(SIZE):
+        for x in range(SIZE):
+            image[y][x] = colors[(y // 3 + x // 5) % len(colors)]
+    return groups_from_images(image, flat(GRAY))
+
+
+def make_parity(columns):
+    case = Case("parity", columns, 17)
+    rng = case.rng
+    fresh = ColorSource(5000, 30)
+    fresh.used.extend(POOL)
+    shared = [POOL[0], POOL[3], POOL[4], POOL[6]]
+
+    # short CUs of both parities between palette CUs with escapes
+    case.cu(0, 0x80, escape_leaves(rng, fresh, columns, (5, 15)))
+    case.cu(model.SLOT, 0x81, screen_groups(rng, shared + [POOL[7]], noise=0.03))
+    case.cu(2 * model.SLOT, 0x82, screen_groups(rng, fresh.take(6))[:40])
+    contents = {3: escape_leaves(rng, fresh, columns, (0, 10))}
+    case.cu(3 * model.SLOT, 0x83, contents[3])
+    writes = {3: (model.ADDRESS_ERROR_LIMIT, 40)}
+    case.cu(4 * model.SLOT, 0x84, screen_groups(rng, shared + [POOL[8]], noise=0.04))
+    case.cu(5 * model.SLOT, 0x85, screen_groups(rng, fresh.take(6))[:100])
+
+    # predictor reset flag, then a cap written in mid-CU
+    contents[6] = escape_leaves(rng, fresh, columns, (5, 15))
+    case.cu(6 * model.SLOT, 0x86, contents[6], predictor_reset=True)
+    writes[6] = (model.ADDRESS_PALETTE_CAP, columns - 2)
+    case.cu(7 * model.SLOT, 0x87, screen_groups(rng, shared + [POOL[9]], noise=0.03))
+
+    for number, (address, data) in writes.items():
+        case.write(number * model.SLOT + 700, address, data)
+
+    # single 32x32 leaves, the second on the first one's predictor
+    case.cu(8 * model.SLOT, 0x88, single_leaf([POOL[1], POOL[2], POOL[5], POOL[10], POOL[11]]))
+    case.cu(9 * model.SLOT, 0x89, single_leaf([POOL[1], POOL[12], POOL[13], POOL[10]]))
+
+    outcome = case.run()
+    results = outcome.results
+    require([result.short for result in results] == [0, 0, 1, 0, 0, 1, 0, 0, 0, 0], "parity: short CUs")
+    require(all(result.palette for result in results if not result.short), "parity: full CUs not in palette mode")
+    for number in (0, 1, 3, 4, 6, 7):
+        require(results[number].escapes > 0, f"parity: CU {number} has no escapes")
+    require(results[3].start == results[1].predictor, "parity: predictor changed by the even short CU")
+    require(results[6].start == [], "parity: reset flag ignored")
+    leaves = results[7].chain.leaves
+    require(any(leaf < 16 for leaf in leaves) and any(16 <= leaf < 20 for leaf in leaves),
+            "parity: CU 7 not split both ways")
+    require(results[8].chain.leaves == [20] and results[9].chain.leaves == [20], "parity: single leaves")
+    require(results[9].chain.pricings[20].reused > 0, "parity: CU 9 reuses nothing")
+
+    # each write would change its own CU if taken at once
+    registers = model.Registers(columns)
+    for number, (address, data) in writes.items():
+        registers.write(address, data)
+        early = outcome_with(contents[number], results[number].start, registers.shadow(), columns,
+                             results[number].tag)
+        require(early.words != results[number].words, f"parity: write in CU {number} would not be seen")
+    return case, outcome
+
+
 # CASE FILES
 def write_case(folder, case, outcome):
     folder.mkdir(parents=True, exist_ok=True)
@@ -700,6 +777,7 @@ def main():
         made = [make_workload(columns), make_palette(columns), make_residual(columns), make_errors(columns)]
         made.extend(make_header_write(columns))
         made.append(make_after_reset(columns))
+        made.append(make_parity(columns))
     except GenerationError as error:
         print(f"FAIL {error}")
         return 1

@@ -1105,6 +1105,51 @@ module salmon_pal_tb;
     end
     after_core_reset(CU_COUNT, "residual message cut");
     play_case("after_reset");
+
+    // Cuts in the predictor chain, in the first index and node store reads
+    // and in the escape phase of both originals halves. Case parity then
+    // runs whole, with short CUs of both parities before palette CUs.
+    parity_cut(0, 300, "predictor chain of CU 0");
+    parity_cut(0, 1259, "first store reads of CU 0");
+    parity_cut(1, 1300, "index reads of CU 1");
+    parity_cut(0, -1, "escape phase of CU 0");
+    parity_cut(3, -1, "escape phase of CU 3");
+    core_reset_assert();
+    after_core_reset(STATUS, "reset before case parity");
+    play_case("parity");
+  endtask
+
+  // Play case parity from a core reset and cut it at a CU cycle, or with
+  // a negative cycle after the second ESCAPES word of the CU's message.
+  task automatic parity_cut(input int cu, input longint cu_cycle, input string what);
+    int escape_word;
+    core_reset_assert();
+    core_reset_release();
+    play_start("parity", "", 1'b0);
+    if (cu_cycle >= 0) begin
+      play_wait_cycle(u_check0.header_cycle(cu) + cu_cycle);
+    end else begin
+      escape_word = -1;
+      for (int word = u_check0.message_words(cu) - 1; word > 0; word--) begin
+        if (u_check0.expect_mem[u_check0.message_start[cu] + word][130:128] == 3'd5) begin
+          escape_word = word;
+        end
+      end
+      if (escape_word < 0 || escape_word + 2 >= u_check0.message_words(cu)) begin
+        fail($sformatf("case parity: CU %0d has fewer than three ESCAPES words", cu));
+        finish_run();
+      end
+      while (!(u_check0.cu == cu && u_check0.open && u_check0.word > escape_word + 1)
+             && stream_cycle() < u_check0.header_cycle(cu) + 1800) begin
+        @(posedge core_clk);
+      end
+      if (stream_cycle() >= u_check0.header_cycle(cu) + 1800) begin
+        fail($sformatf("case parity: the escape phase of CU %0d was not reached", cu));
+      end
+    end
+    play_cut(what);
+    after_core_reset(ERROR_LIMIT, what);
+    play_case("after_reset");
   endtask
 
   // RUN: REGISTER CLOCK RESET
