@@ -115,7 +115,7 @@ $(BLOCK_DIR)/4_cts.odb: $(STAMPS)/cts
 # GLOBAL ROUTING
 grt: $(BLOCK_DIR)/5_1_grt.odb
 
-GRT_INPUTS = $(BLOCK_DIR)/4_cts.odb flow/lib/grt.tcl flow/lib/common.tcl flow/$(BLOCK)/clock.tcl \
+GRT_INPUTS = $(BLOCK_DIR)/4_cts.odb flow/lib/grt.tcl flow/lib/common.tcl flow/lib/net_estimate.tcl flow/$(BLOCK)/clock.tcl \
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
 
 $(STAMPS)/grt: $(BLOCK_DIR)/4_cts.odb FORCE

@@ -72,6 +72,8 @@ run_check reset_x_check "reset X check" WORK_DIR="$work/reset_x_check" \
   timeout $time_limit scripts/reset_x_check.sh $fault_option
 run_check port_registers "port registers" WORK_DIR="$work/port_registers" \
   timeout $time_limit tclsh scripts/port_registers.tcl
+run_check handoff_readback "hand-off read-back" WORK_DIR="$work/handoff_readback" REPORT="$work/handoff_readback.rpt" \
+  timeout $time_limit tclsh scripts/handoff_readback.tcl
 
 # VERDICT
 checks=$(wc -l < "$results")

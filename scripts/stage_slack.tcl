@@ -5,8 +5,9 @@ set setup [expr {[info exists ::env(TECH_SETUP)] ? $::env(TECH_SETUP) : "build/t
 set worst_count 500
 
 # Setup slack at the slow corner, with the stage's margin in the uncertainty
-# and its own parasitics: placement estimates before global route, routed
-# estimates after it, and the extracted SPEF for the routed design.
+# and its own parasitics: placement estimates before global route, the
+# global routes priced by GCell after it, and the extracted SPEF for the
+# routed design.
 if {[catch {
   foreach path [list $odb $setup] {
     if {![file exists $path]} {
@@ -42,7 +43,10 @@ if {[catch {
       if {![grt::have_routes]} {
         error "$odb holds no global routes"
       }
-      estimate_parasitics -global_routing
+      # The same estimate as the global route stage's own report.
+      source flow/lib/net_estimate.tcl
+      estimate_net_parasitics $tech_platform_dir/rcx_patterns.rules [file join [file dirname $setup] [file tail $tech_rc_script]] \
+        [file join [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : $block_dir}] global_route_estimate.spef]
     }
     routed {
       read_spef $::env(SPEF)

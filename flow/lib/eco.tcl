@@ -43,8 +43,12 @@ if {[info exists ::env(ECO_SPEF)]} {
 }
 
 # DATABASE AND VIEWS
+# The fast corner's libraries are read first. The FF views of the RVT XOR2,
+# XNOR2 and HAxp5 cells have a timing group that the SS views lack
+# (STA-1111), and read after SS it is dropped. On run10 that read the hold
+# of u_act_cost.g_plane[0].sum23[1][5] 5.1 ps better at FF than sign-off.
 read_db $eco_input
-read_libraries
+read_libraries {FF SS}
 set ::clock_tree_built 1
 if {$eco_mode eq "shift"} {
   set ::flow_setup_margin_ps 0
@@ -123,7 +127,13 @@ if {!$repair} {
 # sign-off, one corner at a time, takes, so reg_addr[2]'s shift hold read
 # +6.4 ps here and -4.4 ps at sign-off. The shift round keeps the tree
 # stage's 15 ps of hold margin for that.
-set eco_hold_margin_ps [expr {$eco_mode eq "shift" ? $clock_hold_margin_ps : 5}]
+set eco_hold_goal_ps [expr {$eco_mode eq "shift" ? $clock_hold_margin_ps : 5}]
+
+# The functional rounds aim at 5 ps of hold and repair to 7 ps, because a
+# round's own routes change the coupling of the nets beside them. On run10
+# round 2 lifted its five endpoints under 5 ps to 15 ps and more, while
+# u_decide.satd_rgb_local[9], left at 5.1 ps, read 4.6 ps after extraction.
+set eco_hold_margin_ps [expr {$eco_mode eq "shift" ? $clock_hold_margin_ps : 7}]
 
 # A round also routes again when the round before left routing violations.
 # On run9, round 1's router stopped on a pin without access (DRT-1231), and
@@ -141,7 +151,7 @@ if {$eco_round > 1} {
   close $channel
   puts $report "routing violations in the input: $input_violations"
 }
-if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_margin_ps && !$input_violations} {
+if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_goal_ps && !$input_violations} {
   puts $report "round $eco_round: no setup or hold miss left, the database is kept"
   close $report
   write_db $block_dir/$eco_name.odb

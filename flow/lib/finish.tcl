@@ -58,8 +58,9 @@ if {[info exists ::env(FINISH_CORNER)]} {
 }
 
 # DATABASE AND VIEWS
+# FF first, as in the ECO, so that the FF views keep their own timing groups.
 read_db $block_dir/5_5_eco.odb
-read_libraries
+read_libraries {FF SS}
 set ::clock_tree_built 1
 read_constraints global_route
 source $tech_rc_script

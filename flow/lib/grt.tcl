@@ -2,6 +2,7 @@ source $::env(TECH_SETUP)
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
 source flow/lib/common.tcl
+source flow/lib/net_estimate.tcl
 set block_dir $::env(BLOCK_DIR)
 set start_time [clock seconds]
 
@@ -270,8 +271,10 @@ if {$antenna_rules} {
 }
 
 # CONGESTION
+# The stage reports its timing on global routes priced GCell by GCell from
+# the extraction rules. The repairs above ran on the set-up's per-layer RC.
 set overflow [overflow_count $congestion_report]
-estimate_parasitics -global_routing
+estimate_net_parasitics $tech_platform_dir/rcx_patterns.rules $tech_rc_script $block_dir/5_1_grt.spef {SS FF}
 set grt_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set grt_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set grt_summary [format "global route: overflow %d, setup WNS %.1f ps, hold WNS %.1f ps" $overflow $grt_setup $grt_hold]
