@@ -479,3 +479,9 @@ Records
 * ``run10.rst``: a clean ``make signoff`` rebuilds run8's netlist,
   placement and tree exactly, and the clock sinks repaired ahead of setup at
   global route bring that stage's estimate within 3 ps of the routed block.
+* ``netcap3.rst``: global routes priced GCell by GCell from the kit's
+  extraction rules by track occupancy reach 60.6% of long nets within 10%
+  of extracted, against 53.4% at the per-layer RC.
+* ``portreg3.rst``: per-register clock buffers at the tree stage fix the
+  early port registers but not the SRAM read registers at the scan chain
+  ends, which a slow third-level tree net makes late.
