@@ -1,0 +1,258 @@
+Salmon-PAL flow
+===============
+
+Salmon-PAL goes from RTL to its hand-off views through a small Tcl flow
+library in ``flow/lib``, one script for each stage, driven by the Makefile.
+The library holds what any block does. This block's choices are in the
+five files of ``flow/salmon_pal`` below, and what the kit provides is read
+from the installed ASAP7 platform at build time into a generated technology
+set-up. Every stage is one Yosys or OpenROAD session that reads the
+database of the stage before and writes its own into ``build/salmon_pal``.
+
+Figures are from run10, the clean ``make signoff`` at commit 232a2ac,
+unless another run is named. Later changes, not yet run, are listed at the
+end.
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``flow/tech/generate.tcl`` on the platform folder and
+the block's ``setup.tcl`` and writes ``build/tech/setup.tcl`` (the
+``tech_*`` variables that every stage sources) and ``build/tech/rc.tcl``.
+It only picks from the kit or adds margin, so the kit's decks still apply,
+and it stops when a kit file, cell or layer that it needs is missing.
+
+* Views: the technology LEF, and the cell LEF and SS, TT and FF Liberty of
+  each Vt in the block's plan (LVT, RVT). The fakeram views are typical only.
+* Don't use: the platform's first ``DONT_USE_CELLS`` list, plus
+  ``DFFHQx4`` and ``DFFLQx4``, which have no scan twin. The platform's
+  second list also bars ``SDF*`` and ``ICG*``, so it is not taken.
+* Cell roles: scan twins (``DFF?QNx*`` to ``SDF?x*``), clock buffers, hold
+  cells, the ``DLLx1`` lockup latch, ties, taps (every 25 um) and fill.
+* RC: M1 to M7, vias and the signal wire from the platform's
+  ``setRC.tcl``, and for M8 and M9 a resistance from the extraction rules,
+  without which the power grid analysis stops. Clock wires take M5's RC.
+* Routing layers (signals M2 to M7, clocks from M4) and stage margins.
+
+Block settings
+--------------
+
+=============  ==========================================================================
+file           settings
+=============  ==========================================================================
+setup.tcl      top, macros (11), Vt plan, synthesis target 650 ps, scan enable, 16 chains
+floorplan.tcl  core at 52%, macro columns, halos and pin channels, column gaps, pins, taps
+pdn.tcl        rails, M5 and M6 straps, M7 to M9 mesh, macro grid
+place.tcl      density 0.55, one site of padding each side
+clock.tcl      tree layers, buffers and clusters, macro clock buffer, reg_clk delay chain,
+               port register spread, hold margin, reset port delay, clock sink slew
+=============  ==========================================================================
+
+Stages
+------
+
+=========  ================================  ========  ===================================================
+target     script                            threads   saves (in ``build/salmon_pal``)
+=========  ================================  ========  ===================================================
+synth      ``flow/lib/synth.tcl``            8         ``1_synth.v``, ``1_synth.cells.txt``
+floorplan  ``flow/lib/floorplan.tcl``        5         ``2_floorplan.odb``
+place      ``flow/lib/place.tcl``            5         ``3_1_gplace.odb``, ``3_place.odb``, DEF, chains
+cts        ``flow/lib/cts.tcl``              6         ``4_cts_func.odb``, ``4_cts.odb``, ``4_cts.rpt``
+grt        ``flow/lib/grt.tcl``              8         ``5_1_grt.odb``, guides, ``5_1_grt.spef``, reports
+route      ``flow/lib/route.tcl``            10        ``5_route.odb``, violation and length reports
+eco        ``flow/lib/eco.tcl``, round 1     12        ``5_3_eco.odb``, SPEF before and after, reports
+eco2       the same, round 2                 12        ``5_4_eco.odb``, SPEF after, reports
+eco3       the same, round 3 (shift)         12        ``5_5_eco.odb``, SPEF after, reports
+finish     ``flow/lib/finish.tcl``           12        ``6_final`` database, netlist, SPEF, GDS, LEF,
+                                                       Liberty (SS, TT, FF) and SDC (func, shift)
+handoff    ``scripts/handoff_readback.tcl``  4         ``handoff/`` and ``readback.rpt``
+signoff    ``signoff run``, own checks       -j 10, 4  ``build/signoff/salmon_pal``, ``own_checks.txt``
+=========  ================================  ========  ===================================================
+
+Synthesis
+~~~~~~~~~
+
+Yosys reads the RTL with ``read_slang`` and synthesizes it flat, naming
+each flop after the bit that it drives so that equivalence and the
+constraints find the RTL's registers. ABC's ``&nf`` mapper maps, buffers
+and sizes against 650 ps at SS without wires. Run10 gave 88,108 cells
+(29,450 LVT, 58,647 RVT), derived in the Salmon-PAL specification's Size
+section.
+
+Floorplan with scan swap
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan swap runs before the core is sized, so the core holds the scan
+flops. Each flop is rebuilt under its own name as its scan twin, since
+``swapMaster`` refuses the two extra pins, with SI on a tie-low net until
+stitching. The four reset synchronizer flops keep their asynchronous clear,
+and any other flop without a twin stops the stage. Run10 swapped 10,467 flops.
+
+The block's ``floorplan.tcl`` and ``pdn.tcl`` then build what the
+specification's Floorplan section derives. Run10's log reads 12,413 um2 of
+cells, a die of 289.44 x 144.72 um at 52.0%, five macro columns and three
+channels of 24.6 um. The stage neither repairs nor reports timing.
+
+Placement with scan stitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Global placement is timing and routability driven at density 0.55. CI
+  (``make test``) leaves both out and stops at ``3_1_gplace.odb``.
+* The chains are stitched by location, as the specification's Scan section
+  describes. Run10: 10,380 core_clk and 87 reg_clk flops in 16 chains of
+  654 to 655, the reg_clk flops ending chain 7.
+* Ports are buffered and slew is repaired with the case analysis on
+  ``scan_en`` and ``test_mode`` lifted, because the resizer leaves nets
+  under case analysis alone and the scan enable would stay unbuffered.
+* Setup is repaired against the margined slack (run10: -3.1 ps, in 18.5
+  minutes). A throw-away global route gives the congestion estimate.
+
+Clock tree with its shift hold session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional session builds the tree without the SRAM clock pins, then
+gives each a ``BUFx12f`` fed from the branch of the nearest leaf, and reads
+the constraints again so that port budgets count from the mean arrival.
+
+* ``BUFx4`` stages after the reg_clk port bring reg_clk's mean arrival at
+  SS up to core_clk's, for shift, where one tester clock drives both trees
+  (run10: 12 buffers, from 276.6 ps early to 14.1 ps late).
+* Leaves whose port registers come within 10 ps of the 30 ps spread are fed
+  from higher up or resized, in up to three rounds (run10: 344 functional
+  port registers at -26.2 to +9.8 ps at SS).
+* Setup is repaired on the worst fifth of the endpoints and hold to 15 ps.
+
+Shift hold across the two trees and at the bypassed reset inputs is timed
+only in shift, so a second session loads ``shift.sdc`` alone, repairs hold
+to 15 ps, delays each reset port until its hold and removal slack reach
+80 ps, and writes ``4_cts.odb``. Run10: setup -2.9 ps and hold -6.1 ps at
+SS, +3.9 ps at FF, shift hold +27.3 ps, reset ports +85.0 and +83.9 ps.
+
+Global route
+~~~~~~~~~~~~
+
+Global routing keeps a quarter of the M2 and M3 tracks for pin access and
+15% of M4 to M7, and routes the clock nets on the default rule (with the
+tree's double spacing it did not clear its overflow on run4). On a route
+without overflow the stage repairs, in this order:
+
+1. Clock sinks, to the 60 ps sign-off slew at SS: registers on branch nets
+   move to the nearest leaf, far registers of a leaf get a buffer of their
+   own, and leaves still over get the next stronger buffer. This comes
+   first so that the setup repair times the tree as it will be routed.
+2. Slew and capacitance, then setup on the worst fifth of the endpoints,
+   each followed by an incremental global route.
+
+Hold is not repaired here. The repairs use the set-up's per-layer RC,
+since the resizer estimates its own parasitics. Only the stage report uses
+the GCell-priced estimate of ``flow/lib/net_estimate.tcl``, written as
+``5_1_grt.spef`` and read at SS and FF. Run10 ended with no overflow and
++0.1 ps of setup, at the per-layer RC that the report then used, in 3.8
+minutes.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The router stops after 30 rounds at most, and violations left go to
+sign-off. Run10 left none, with 742,969 um of wire, in 32.6 minutes.
+
+ECO rounds
+~~~~~~~~~~
+
+The routed database is extracted in a session of its own, because
+``extract_parasitics`` drops the router's patches from the database that it
+runs on. Each round times its input on that extraction and reads the FF
+libraries ahead of SS (STA-1111, below).
+
+* Round 1 repairs slew and capacitance with 5% to spare, setup with 3 ps
+  when the WNS is under 3 ps (at most 3,000 moves), and hold.
+* Round 2 repairs again only if round 1's extraction still shows a setup
+  or hold miss or round 1 left routing violations. Otherwise it keeps the
+  database.
+* Round 3 does the same with ``shift.sdc`` alone.
+
+Only new and changed cells are legalized. Their nets and those of their
+row neighbours (clock nets excepted) are routed again, with retries for a
+pin without access (DRT-1231) and for the nets in the violation report.
+On run10, round 1 changed 391 cells and took setup and hold from +2.2 and
+-23.0 ps to +4.4 and +4.6 ps, round 2 changed 7 and left both as they
+were, and round 3 changed 46 and took shift hold from +6.5 to +13.8 ps.
+
+Finish and hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finish stage reads ``5_5_eco.odb`` with the FF libraries first, places
+plain filler (decap placed after routing can break the spacing to the
+wires) and writes the final database, netlist, SPEF, abstract LEF and GDS.
+Each Liberty view and each mode's SDC is written in a session of its own,
+because with several corners loaded the fast view takes the slow
+clock-to-output. ``make handoff`` gathers the views and reads them back as
+a top would, as the Salmon-PAL integration notes describe.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs ``signoff run``, ``make handoff`` and the own checks
+(scan shift and balance, SLVT share, net capacitance and slack correlation,
+reset X check, port registers, hand-off read-back). Only a failed own check
+fails the target. Run10 gave SIGNOFF OPEN with mutants open and ran the
+first six own checks, of which the net capacitance correlation failed.
+
+Repeatability
+-------------
+
+Placement, the tree builder, the routers and the repairs repeat exactly
+only at the same thread count, so each OpenROAD stage runs at the count in
+the Makefile that built the present databases, and so do the sessions that
+the tree and ECO stages start. Synthesis and CI take ``THREADS`` (8, set to
+5 in run10). Run10 repeated run8's netlist, placed DEF and scan chains
+byte for byte, and its tree report line for line.
+
+A stage runs again when the content of its inputs changes, not their
+dates. Its stamp in ``build/salmon_pal/stamps`` holds the SHA-256 of every
+input and the tool version (with the route bound and ECO switches), and is
+rewritten only when that text changes. Note that the thread count is not
+stamped, so a new count takes effect only with a changed input.
+
+Margins
+-------
+
+========================  =======  ===============================================================
+margin                    value    basis
+========================  =======  ===============================================================
+setup, floorplan          80 ps    no wires and unbuffered nets, about a fifth of a path
+setup, placement          40 ps    wire estimates, and ideal clocks that miss about 30 ps of skew
+setup, clock tree         15 ps    propagated clocks on wire estimates without detours
+setup, global route       0 ps     routed blocks read better than this stage (also ECO and finish)
+setup, ECO repair         3 ps     run7's ECO left setup 0.7 ps short at sign-off
+slew and capacitance      5%       run7's ECO left a pin 1.9 ps over the 320 ps slew limit
+hold, tree stage          15 ps    a top reading the block flat loses 4 to 6 ps, corners mix
+hold, reset ports         80 ps    run7 lost 51 ps from the tree stage to sign-off, not traced
+hold, ECO rounds 1 and 2  7 ps     goal 5 ps, since the block is signed off flat with no top
+hold, ECO round 3         15 ps    run8's shift reference read 12 ps later at FF than sign-off's
+========================  =======  ===============================================================
+
+The setup margins are added to the SDC's 30 ps setup uncertainty, and
+sign-off adds none. They were first estimates. The Salmon-PAL correlation
+report measures them on run10, where each stage reads 4 to 27 ps more
+pessimistic than routed in WNS and median, and says why they stay. The
+floorplan margin is not measured. The ECO repairs hold to 7 ps for its
+5 ps goal because a round's own routes change the coupling beside them
+(run10's ``u_decide.satd_rgb_local[9]``, left at 5.1 ps, read 4.6 ps
+after extraction). The clock settings have their reasons in ``clock.tcl``
+and in the specification's Clocking, resets and test section.
+
+Changes since run10
+-------------------
+
+* The global route stage reports on the GCell-priced estimate (+0.6 ps
+  WNS in a scratch session on run10's database).
+* The ECO and finish read the FF libraries first. The FF views of the RVT
+  ``XOR2``, ``XNOR2`` and ``HAxp5`` cells have a timing group that the SS
+  views lack (STA-1111), dropped when FF is read second. Run10's ECO read
+  the hold of ``u_act_cost.g_plane[0].sum23[1][5]`` 5.1 ps better at FF
+  than sign-off did.
+* The functional ECO rounds repair hold to 7 ps instead of 5 ps.
+* The own checks gained the port register check and the read-back.
+
+The next ``make signoff`` rebuilds from the global route stage on.
