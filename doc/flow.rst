@@ -6,8 +6,9 @@ library in ``flow/lib``, one script for each stage, driven by the Makefile.
 The library holds what any block does. This block's choices are in the
 five files of ``flow/salmon_pal`` below, and what the kit provides is read
 from the installed ASAP7 platform at build time into a generated technology
-set-up. Every stage is one Yosys or OpenROAD session that reads the
-database of the stage before and writes its own into ``build/salmon_pal``.
+set-up. Each stage runs in Yosys or OpenROAD sessions of its own, reads
+the database of the stage before and writes its own into
+``build/salmon_pal``.
 
 Figures are from run10, the clean ``make signoff`` at commit 232a2ac,
 unless another run is named. Later changes, not yet run, are listed at the
