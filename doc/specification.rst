@@ -622,153 +622,187 @@ scan swap replaces each flop with its scan twin and keeps the count.
 Floorplan
 ---------
 
-The floorplan follows the data flow. Pixels enter at the west edge, the
-logic that works on each group as it arrives fills the west part of the
-core, the macros stand in columns across the middle in pipe order, and the
-east formatter sits at the east edge beside its pins. The floorplan stage
-computes every size from the synthesized netlist. The figures below are
-the flow's, from a floorplan run on the RTL synthesized at ``COLUMNS`` = 8,
-and they move with synthesis.
+The floorplan follows the data flow. Pixels enter at the west edge, and the
+logic that works on each group as it arrives fills the west field. The 11
+macros stand in five short columns across the middle of the core, in pipe
+order, and ``east_format`` sits in the east strip beside its pins. The
+floorplan stage computes every size from the netlist that it reads, after
+the scan swap. The figures below come from run10's floorplan log and
+database (232a2ac).
 
 Outline
 ~~~~~~~
 
-The core is sized for a starting utilization of 52% of the cell and macro
-area, with the cell area taken after the scan flops have replaced the plain
-flops. The die is exactly 2:1, with a margin ``m`` of 2.16 um between core
-and die at the north and south edges. For a core area ``A`` the die height
-``H`` is the positive root of::
+The outline is 2:1, with west and east on the short edges, and the core is
+sized for a starting utilization of 52% of the cell and macro area. The
+cell area is taken after the scan flops have replaced the plain flops. The
+die is exactly 2:1, with a margin ``m`` of 2.16 um between core and die at
+the north and south edges. For a core area ``A`` the die height ``H`` is the
+positive root of::
 
    (2H - 2m) (H - 2m) = A
    H = (6m + sqrt(4m^2 + 8A)) / 4
 
-The core height is rounded to a step of two rows (0.54 um), the core width
-is then set on the site grid (0.054 um) to give 52%, and the rest of the die
-width is split between the east and west margins.
+The core height is rounded to a step of two rows (0.54 um), and the die
+height and width follow from it. The core width is then set on the site
+grid (0.054 um) to give 52%, and the rest of the die width is split between
+the east and west margins.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - floorplan stage at ``COLUMNS`` = 8
+     - run10 (232a2ac)
    * - macro area
      - 8,467 um2 (4 x 1,404.5 + 702.2 + 4 x 361.2 + 2 x 351.1)
    * - cell area, scan flops included
-     - 11,629 um2
+     - 12,413 um2
    * - core area at 52%
-     - 38,646 um2
+     - 40,155 um2, so ``H`` = 144.94 um
    * - core
-     - 280.64 x 137.70 um
+     - 285.98 x 140.40 um (520 rows of 5,296 sites), 52.0%
    * - die
-     - 284.04 x 142.02 um
+     - 289.44 x 144.72 um (41,888 um2)
    * - margins
-     - 2.16 um north and south, 1.67 um east and west
+     - 2.16 um north and south, 1.73 um east and west
+
+The die of 289.44 x 144.72 um is a goal from the RTL freeze on, and may not
+grow. The sign-off limits hold it (``die_area_um2`` at most 41,888), but
+the floorplan stage does not, since it derives the outline afresh from
+every netlist. Note that run10 lies close to the next step: with about
+16 um2 more of cells the core height rounds up by 0.54 um and the die
+becomes 290.52 x 145.26 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The west field takes the west 45% of the core width (126.3 um). It holds
+The west field takes the west 45% of the core width (128.7 um). It holds
 no macro and is meant for ``west_stage``, ``act_cost`` and the three
-``pal_cluster`` instances. Four macro columns follow, each 16.72 um wide.
-Every fakeram has its signal pins on one edge, on M4, and each macro is
-turned so that this edge faces the channel where its writer or reader sits.
-Two channels and the east strip share the width left by the columns, about
-29 um each.
+``pal_cluster`` instances. Five macro columns follow, each 16.72 um wide.
+In each of the first four a predictor bank stands flush with the north edge
+over a large macro flush with the south edge. The fifth holds the node
+store over the index store pair.
+
+Every fakeram has its signal pins on one edge, on M4. The LEF puts them on
+the west edge, so a macro whose pins face west is placed R0 and one whose
+pins face east is mirrored (MY).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 24 36
+   :widths: 8 16 22 24 30
 
    * - column
-     - from the north edge
+     - x (um)
+     - at the north edge
      - at the south edge
      - pins face
    * - 1
-     - predictor banks 0 and 1
+     - 130.46 to 147.18
+     - predictor bank 0
      - RGB residuals
-     - east, channel 1
+     - west, the west field
    * - 2
-     - predictor banks 2 and 3
+     - 147.31 to 164.03
+     - predictor bank 1
      - YCgCo residuals
-     - west, channel 1
+     - east, channel 1
    * - 3
+     - 188.78 to 205.50
+     - predictor bank 2
      - originals, even half
-     - node store
-     - east, channel 2
+     - west, channel 1
    * - 4
-     - index store pair, side by side
+     - 205.63 to 222.35
+     - predictor bank 3
      - originals, odd half
-     - west, channel 2, except the east index macro, which faces the east
-       strip
+     - east, channel 2
+   * - 5
+     - 247.10 to 263.82
+     - node store
+     - index store pair, side by side (``u_index_high`` west,
+       ``u_index_low`` east)
+     - west, channel 2, except ``u_index_low``, which faces east to the
+       east strip
 
-The order follows the pipe:
+The width that the west field and the columns leave (73.7 um) is shared by
+three gaps of 24.6 um: channel 1 between columns 2 and 3, channel 2
+between columns 4 and 5, and the east strip (23.9 um once the columns are
+snapped to their grid).
 
-* The predictor chain reads one bank pair and writes the other, so the two
-  pairs face each other across channel 1, which holds ``pal_predictor``.
-  The residual macros below them face the same channel.
-* The originals and the node store face channel 2. Both are written from
-  the cluster stage, and ``east_format`` reads both.
-* The index pair ends the row. Its east macro faces ``east_format`` in the
-  east strip.
-* Columns 2 and 3 stand back to back and abut, so no space is spent on
-  their backs, which have no pins.
+* The large macros follow the pipe from west to east: the residuals,
+  written at ingest, next to the west field, then the originals, and last
+  the node store and the index pair, which ``east_format`` reads, next to
+  the east strip. The placement picture of run6 shows ``pal_predictor``
+  in channel 1 and ``east_format`` in the east strip.
+* Columns 1 and 2, and columns 3 and 4, stand back to back, so no space is
+  spent on their backs, which have no pins. The 0.432 um grid leaves them
+  0.13 um apart.
 * The macros stand flush with the north and south core edges, so no short
   row is left without a tap. They sit on a 0.432 um grid in x and on the M4
   track grid (0.048 um) in y, which puts their M4 pins on track.
+* Between the bank and the large macro of each column a corridor of
+  34.8 um (56.4 um in column 5) lets the nets between the west field and
+  the east cross on M2 and M4, since only M6 runs east to west over a
+  macro. A soft blockage over each column's span, halos included, keeps
+  global placement out of the corridors. Legalization may still put repair
+  buffers there.
 
-A core shorter than the 127.2 um stack of two banks over a 256x128 macro
-takes five columns instead: a row of banks along the north edge over the
-four large macros, and a fifth column with the node store over the index
-pair. The present core is tall enough for four.
+The columns are short because tall ones overflowed. The earlier
+floorplan had four columns, with two banks over each residual macro, a
+stack of 127.2 um that leaves a gap of 13 um in the 140.40 um core. Run5's
+congestion estimate after placement overflowed by 12,969 there, at the
+first column and at the west field's east edge. Run6, the first with the
+short columns, had no overflow.
 
 Every macro keeps a 2 um halo free of cells. A soft blockage 4 um deep in
 front of each pin edge keeps global placement out, so that the hold buffers
 (about five a pin, since the fakeram inputs need 50 ps of hold) and the
 output registers can be legalized next to the pins. The floorplan stage
 stops when a channel is narrower than 14 um, since the tapped rows in it
-need that width. Taps are placed every 25 um.
+need that width, and when a column does not fit the core height. Taps are
+placed every 25 um.
 
 Pins
 ~~~~
 
-Buses are spread in bit order along their edge and alternate between the
-two layers of the edge's direction. The east and west spans keep 5 um clear
-of the corners.
+Each bus is spread in bit order along its edge, bit 0 first, and the pins
+alternate between the two layers of the edge's direction. The east and
+west rows keep 5 um clear of the corners. The north and south rows lie
+over the west field, clear of the macros that stand flush with those
+edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 46 12 32
+   :widths: 10 44 12 34
 
    * - edge
-     - ports
+     - ports, in order
      - layers
-     - span
+     - span (run10)
    * - west
      - ``west_hdr_valid``, ``west_hdr``, ``west_pix_valid``, ``west_pix``
        (226 pins)
      - M4, M6
-     - full height, north to south
+     - north to south, y 139.7 to 5.0 um
    * - east
      - ``east_valid``, ``east_side``, ``east_data`` (145 pins)
      - M4, M6
-     - full height, north to south
+     - north to south, y 139.7 to 5.0 um
    * - north
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
        ``reg_ack``, ``reg_rdata``, ``rst_reg_n``, ``reg_clk``,
        ``rst_core_n``, ``core_clk`` (83 pins)
      - M5, M7
-     - from 15% of the core width to 5 um short of the west field's east
-       end
+     - west to east, from 15% of the core width to 5 um short of the west
+       field's east end (x 44.6 to 125.4 um)
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (34 pins)
      - M5, M7
-     - from 10% of the core width to 5 um short of the west field's east
-       end
+     - west to east, from 10% of the core width to 5 um short of the west
+       field's east end (x 30.3 to 125.4 um)
 
-The register port pins sit over the east half of the west field, where
-``reg_file`` meets the clusters that it configures. ``core_clk`` ends the
-north row, near the middle of the core's flops.
+``core_clk`` ends the north row, near the middle of the core's flops.
 
 Power grid
 ~~~~~~~~~~
@@ -851,7 +885,8 @@ predictor banks, at 4.7 uA/um2, this pitch keeps the drop near half of the
 limit, and six strap pitches (32.4 um) would exceed it. The table puts the
 index store pair slightly higher, at 4.9 uA/um2. The calculation behind the
 stated drops, from the mesh resistance to the drop at each pitch, is not
-yet written.
+yet written. Run10's sign-off measured 1.58% on ``VDD`` and 1.50% on
+``VSS``.
 
 The block's limit counts from its own M9 pins. In the chip the drop of the
 chip grid up to those pins adds to it, so the chip's limit is shared between
@@ -863,8 +898,11 @@ Clocking, resets and test
 Clocks
 ~~~~~~
 
-``core_clk`` (1.0 ns) clocks every register except the 86 registers of
-``reg_port``, which run on ``reg_clk`` (10 ns). The two clocks are
+``core_clk`` (1.0 ns) clocks every register except 89, which run on
+``reg_clk`` (10 ns). These are the 87 flops of ``reg_port``, its two
+synchronizers included, which are scan flops, and the two flops of the
+``reg_clk`` reset synchronizer, which are not (run10, 232a2ac, tree report
+and netlist). The scan lockup latch takes ``core_clk``. The two clocks are
 asynchronous, and there are no generated clocks. Both clock pins are on the
 north edge.
 
@@ -879,9 +917,12 @@ Clock tree
 * Sinks are clustered 20 at a time within 40 um, so a leaf buffer never
   reaches across a macro channel. Buffers are at most 60 um apart, and the
   levels are balanced.
-* The SRAM clock pins are taken off the tree before it is built. Each then
-  joins the leaf net of its own clock that has a pin nearest to it, so a
-  macro is clocked with the registers in front of it.
+* The SRAM clock pins are taken off the tree before it is built. Each pin
+  then gets a ``BUFx12f`` of its own, fed from the input (branch) net of
+  the leaf buffer of its clock nearest to the pin, and placed halfway
+  between that buffer and the pin. The macro is then clocked with the
+  registers in front of it, and the leaf keeps its load. Run10's tree
+  report gives 29.2 to 66.8 ps of slew at the 11 macro clock pins.
 * Registers on port paths must lie within 30 ps of the mean arrival of
   their clock, from which the port budgets count.
 * Hold is repaired with 15 ps to spare, because a block read flat at the
@@ -929,11 +970,12 @@ The crossing is a four-phase handshake between a request level launched on
 taken by a two-stage synchronizer on the other clock.
 
 1. ``reg_req`` is registered on ``reg_clk``.
-2. The reg_clk side raises the request when ``reg_req`` is high, no request
-   is up, the synchronized acknowledge is low, the core is up and the
-   present ``reg_req`` has not been served. On the same edge it captures
+2. When the registered ``reg_req`` is high, no request is up or about to
+   rise, the synchronized acknowledge is low, the core is up and the
+   present ``reg_req`` has not been served, the reg_clk side captures
    ``reg_write``, ``reg_addr`` and ``reg_wdata`` into command registers that
-   have no reset.
+   have no reset. It raises the request on the next ``reg_clk`` edge, one
+   cycle after the capture.
 3. The core executes the access in the first cycle in which its synchronized
    request is high and its acknowledge low. A read loads the read data
    register, which has no reset. The acknowledge follows the synchronized
