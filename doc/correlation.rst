@@ -2,7 +2,7 @@ Salmon-PAL correlation report
 =============================
 
 Salmon-PAL is closed at 1.0 GHz on estimates until detailed routing. The
-specification holds those estimates to the routed block in two ways:
+requirements hold those estimates to the routed block in two ways:
 
 * The estimated capacitance of every routed net over 30 um must be within
   10% of the extracted one for 90% of those nets.
@@ -24,12 +24,13 @@ The figure is the wire capacitance of each routed signal and clock net over
 30 um, coupling counted in full and pin loads left out, against the
 extraction by the kit's OpenRCX rules. A net counts under the layer that
 holds most of its routed length. ``scripts/net_cap_correlation.tcl`` makes
-it in ``make signoff``'s own checks.
+it in ``make signoff``'s own checks. It judges the GCell price below, the
+global route stage's own estimate, and shows the per-layer RC beside it.
 
 We have tried three estimates:
 
-* The set-up's per-layer RC on the global routes, which the flow's
-  estimators use at every stage.
+* The set-up's per-layer RC on the global routes, on which the flow's
+  repairs run at every stage.
 * A per-layer fit to run8's extraction, tried outside the flow. It reached
   55% and is recorded only on the sign-off pending list. No script for it is
   committed, so it is not repeated here.
@@ -158,8 +159,11 @@ more pessimistic than the routed block. The bound is 0 to -50 ps.
 
 Every stage is within the bound. The first three rows are the check's own
 report on run10. The last row was timed the same way in a scratch session,
-with the GCell price read as a SPEF in place of the router's estimate. The
-global route stage does not use the GCell price yet.
+with the GCell price read as a SPEF in place of the router's estimate.
+Since commit af3b2e6, which came after run10, the global route stage
+reports its timing on the GCell price, and the check times its global
+route row on the same estimate. The stage's repairs still run on the
+set-up's per-layer RC. The first three rows predate that commit.
 
 How the set-up uses these figures
 ---------------------------------
@@ -212,7 +216,7 @@ these figures judge.
 
 The via resistances and the default signal wire (32.3 ohm/um,
 0.173 fF/um) are the platform's. Clock nets are estimated at M5's RC,
-because the tree is routed on M5 and above.
+because the tree is routed on M4 to M7.
 
 The stage margins are added to the setup uncertainty:
 
