@@ -31,9 +31,12 @@ view from ``6_final.odb`` and its extraction.
      - content
    * - GDS
      - ``salmon_pal.gds``
-     - streamed by KLayout with the platform's layer map (``asap7.lyt``).
-       The fakeram macros are empty cells, since the kit has no layout for
-       them, and the chip's GDS merge must allow for that.
+     - streamed by KLayout from the final DEF and the kit's cell GDS. The
+       stream's layer map is left empty. The layer numbers come from the
+       technology file, a run-time copy of the platform's ``asap7.lyt``
+       (``6_final.lyt``, with its LEF paths made relative to the DEF's
+       folder). The fakeram macros are empty cells, since the kit has no
+       layout for them, and the chip's GDS merge must allow for that.
    * - LEF
      - ``salmon_pal.lef``
      - abstract, class BLOCK. Signal pins on M4 to M7 at the edges, M1 to
@@ -145,11 +148,13 @@ Each group alternates between its two layers.
      - ``west_pix[191:0]``, ``west_pix_valid``, ``west_hdr[31:0]``,
        ``west_hdr_valid``
      - M4, M6
-     - 5.0 to 139.7, bit 0 at the south end
+     - 5.0 to 139.7, from the south, so bit 0 of each bus is at its north
+       end
    * - east
      - ``east_data[127:0]``, ``east_side[15:0]``, ``east_valid``
      - M4, M6
-     - 5.0 to 139.7, bit 0 at the south end
+     - 5.0 to 139.7, from the south, so bit 0 of each bus is at its north
+       end
    * - north
      - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``, ``rst_reg_n``, ``reg_clk``,
@@ -181,7 +186,8 @@ Clocks
      - every register except the reg_clk side of the register port
    * - ``reg_clk``
      - 100 MHz
-     - the reg_clk side of the register port (86 registers)
+     - the reg_clk side of the register port and its reset synchronizer
+       (run10: 89 registers, 87 of them scan flops)
 
 The two clocks are asynchronous, and no phase relation between them is
 needed. The block has no generated clocks, and its clock gates are inside
