@@ -113,4 +113,9 @@ flow keeps run10's tree stage unchanged, and the spread stays open on the
 pending list with this record as its third attempt. A fix has to give the
 macro corner's upper nets a sharp edge, for example a shorter buffer
 distance in the tree builder or repeaters on the third-level nets, and
-that rebuilds the whole tree with its repairs. It was not tried here.
+that rebuilds the whole tree with its repairs. One probe of the first
+kind was run: the tree built again on run10's placement with
+``clock_buffer_distance`` at 30 um in place of 60 um (otherwise run10's
+settings) put the 375 registers at -44.6 to +49.7 ps at SS and -21.5 to
++47.7 ps at FF before any balancing, no better than the tree as built.
+Repeaters on the third-level nets were not tried.
