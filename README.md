@@ -94,8 +94,9 @@ library only.
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
 | `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode, a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair with 15 ps of margin (`ECO_REPAIR=0` keeps the routed database) |
-| `make finish` | fill, final database, netlist, SPEF, SDC, LEF, Liberty at SS, TT and FF, and the GDS streamed with the platform's KLayout technology and layer map |
-| `make signoff` | the whole `signoff run` and the project's own checks |
+| `make finish` | fill, final database, netlist, SPEF, the SDC of each mode, LEF, Liberty at SS, TT and FF, and the GDS streamed by KLayout with a run-time copy of the platform's technology file, which holds the layer numbers |
+| `make handoff` | gathers the hand-off views from the final database into `build/salmon_pal/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chains) and reads them back as a top would, against the block's own timing at SS and FF |
+| `make signoff` | the whole `signoff run`, the hand-off views and the project's own checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `signoff run signoff/salmon_pal.toml --only lock,design,bench` runs the
