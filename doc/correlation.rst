@@ -11,11 +11,13 @@ requirements hold those estimates to the routed block in two ways:
   values, and within 50 ps of them.
 
 This note gives both figures per layer and per stage, and how the generated
-technology set-up uses them. Every figure is from run10 (commit 232a2ac):
-its global route database for the estimates, its final database and
-extraction for the routed values. They will be refreshed from the release
-run. Slack is setup slack at SS (0.63 V, 100 C) with the functional
-constraints.
+technology set-up uses them. Every figure is from release1, the release
+run at commit fcd282c, unless run10 is named: its global route database
+for the estimates, its final database and extraction for the routed
+values. Release1 rebuilt run10's tree, global route and routed databases
+byte for byte. Its estimates are therefore run10's, and the figures move
+only where the ECO rounds changed the long nets. Slack is setup slack at
+SS (0.63 V, 100 C) with the functional constraints.
 
 Net capacitance
 ---------------
@@ -40,9 +42,10 @@ We have tried three estimates:
   above and below. The method and its derivation are in the run record
   netcap3.
 
-The per-layer RC is judged on all 7,583 long nets, the GCell price on the
-7,575 that exist in the global route database (the ECO rounds made the
-other eight). The coupling share is the extraction's, at the median.
+The per-layer RC is judged on all 7,587 long nets, the GCell price on the
+7,577 that exist in the global route database (the ECO rounds made the
+other ten, four of them on M4 and six on M6, whose GCell counts are given
+in parentheses). The coupling share is the extraction's, at the median.
 
 .. list-table::
    :header-rows: 1
@@ -56,53 +59,53 @@ other eight). The coupling share is the extraction's, at the median.
      - GCell price median (p10, p90)
      - coupling
    * - M2
-     - 1,198
+     - 1,195
      - 55.6%
-     - +2.4% (-10.5, +29.6)
-     - 70.4%
-     - -1.9% (-15.6, +10.7)
+     - +2.3% (-10.5, +29.8)
+     - 69.5%
+     - -2.0% (-15.7, +10.7)
      - 52%
    * - M3
-     - 2,672
-     - 63.0%
-     - -3.4% (-14.0, +14.9)
-     - 81.6%
+     - 2,677
+     - 62.9%
+     - -3.4% (-14.0, +14.7)
+     - 81.9%
      - +1.2% (-6.8, +14.2)
      - 57%
    * - M4
-     - 1,701
-     - 55.0%
-     - +3.3% (-11.1, +29.1)
-     - 42.2%
-     - -11.1% (-24.1, +1.8)
-     - 59%
+     - 1,708 (1,704)
+     - 55.1%
+     - +3.4% (-11.3, +28.9)
+     - 42.1%
+     - -11.1% (-24.2, +2.2)
+     - 60%
    * - M5
-     - 610
-     - 31.3%
-     - +16.8% (-10.7, +54.5)
-     - 48.4%
-     - -4.9% (-20.2, +18.5)
+     - 611
+     - 30.9%
+     - +16.7% (-10.4, +54.9)
+     - 48.0%
+     - -5.0% (-20.2, +18.5)
      - 48%
    * - M6
-     - 1,398
+     - 1,392 (1,386)
      - 40.9%
-     - +2.0% (-22.7, +48.4)
-     - 39.6%
-     - +1.2% (-20.4, +44.9)
+     - +1.9% (-22.7, +48.1)
+     - 39.7%
+     - +1.2% (-20.3, +44.5)
      - 65%
    * - M7
      - 4
      - 75.0%
-     - +2.6% (+0.9, +4.7)
+     - +2.6% (+0.3, +4.6)
      - 25.0%
-     - -17.6% (-24.0, -13.6)
+     - -18.1% (-24.0, -13.5)
      - 17%
    * - all
-     - 7,583
+     - 7,587 (7,577)
      - 53.4%
-     - +0.5% (-13.1, +32.4)
-     - 60.6%
-     - -1.9% (-18.6, +16.0)
+     - +0.5% (-13.2, +32.3)
+     - 60.5%
+     - -2.0% (-18.6, +16.0)
      - 57%
 
 Neither estimate meets the target. The global routes themselves are close
@@ -111,7 +114,12 @@ to the routed wires: at the same per-layer RC they agree within 10% for
 over half of a long net's capacitance and runs from 0.056 to 0.143 fF/um
 between the 10th and 90th percentile. The GCell price follows part of that
 spread, and it is best on M2 and M3, where most long nets run. On M4 it
-reads 11% low, and on M6 it still spreads to +45%.
+reads 11% low, and on M6 it still spreads to +44.5%. The check names M7
+as its worst layer, at 25.0% of only four nets.
+
+The same report prices the routed wires themselves at the per-layer RC,
+and they are within 10% of extraction for only 57.6% of the long nets.
+The placement estimate reaches 47.6%.
 
 Pre-route slack
 ---------------
@@ -144,26 +152,28 @@ more pessimistic than the routed block. The bound is 0 to -50 ps.
      - +43.2
      - -7.3
      - -14.3
-   * - global route, per-layer RC
-     - 0
-     - +0.1
-     - +33.6
-     - -4.3
-     - -23.9
    * - global route, GCell price
      - 0
      - +0.6
      - +53.3
      - -3.8
      - -4.2
+   * - global route, per-layer RC (run10)
+     - 0
+     - +0.1
+     - +33.6
+     - -4.3
+     - -23.9
 
 Every stage is within the bound. The first three rows are the check's own
-report on run10. The last row was timed the same way in a scratch session,
-with the GCell price read as a SPEF in place of the router's estimate.
-Since commit af3b2e6, which came after run10, the global route stage
-reports its timing on the GCell price, and the check times its global
-route row on the same estimate. The stage's repairs still run on the
-set-up's per-layer RC. The first three rows predate that commit.
+report on release1. Since commit af3b2e6 the global route stage reports its
+timing on the GCell price, and the check times its global route row on the
+same estimate. The stage's repairs still run on the set-up's per-layer RC.
+The last row is run10's check, from before that commit, on the same
+global route database read with the per-layer RC. Release1's pre-route
+rows equal run10's, and its GCell row equals the scratch session that
+first timed run10 on that estimate, because the databases up to detailed
+routing are the same. Its routed WNS and median also came out as run10's.
 
 How the set-up uses these figures
 ---------------------------------
@@ -227,9 +237,9 @@ The stage margins are added to the setup uncertainty:
   detours.
 * Global route 0 ps, since routed blocks read better than this stage.
 
-These were set as first estimates before any routed run. On run10 they
-hold every stage inside the window, with 4 to 27 ps to spare on the
-optimistic side, so they are not changed. The per-layer RC is not
+These were set as first estimates before any routed run. On release1, as
+on run10, they hold every stage inside the window, with 4 to 27 ps to
+spare on the optimistic side, so they are not changed. The per-layer RC is not
 derived from this block, and the net capacitance figures show that no
 per-layer constant can meet the target.
 
