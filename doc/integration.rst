@@ -10,9 +10,10 @@ the chip receives, what the chip must provide and what it can rely on.
 The ports and the register map are in the Salmon-PAL interface, and the
 function and the schedule are in the Salmon-PAL specification.
 
-Figures marked run10 come from run10's routed database (commit 232a2ac),
-read through the present finish stage and the read-back check. They will
-be replaced by those of the release run.
+Figures marked release1 come from the release run, ``make signoff`` at
+commit fcd282c: its final database, its hand-off views and their
+read-back, and its sign-off. A few checks that were made only on run10
+(commit 232a2ac) are marked run10.
 
 Hand-off views
 --------------
@@ -48,7 +49,7 @@ view from ``6_final.odb`` and its extraction.
        only that corner loaded. ``VDD`` and ``VSS`` are supply pins.
    * - netlist
      - ``salmon_pal.v``
-     - flat, filler and tap cells left out (run10: 100,585 instances)
+     - flat, filler and tap cells left out (release1: 100,713 instances)
    * - SPEF
      - ``salmon_pal.spef``
      - one extraction, for every corner (see below)
@@ -63,8 +64,8 @@ view from ``6_final.odb`` and its extraction.
 The kit's extraction rules (``rcx_patterns.rules``) hold a single density
 model, so ASAP7 has one RC corner. There is no slow or fast SPEF to give.
 The one extraction serves SS, TT and FF, in the flow and at sign-off alike.
-The sign-off run of run10 wrote its SS, TT and FF parasitics from the same
-rules, and they equal ``6_final.spef`` apart from the date line.
+The sign-off run of release1 wrote its SS, TT and FF parasitics from the
+same rules, and they equal ``6_final.spef`` apart from the date line.
 
 The read-back (``scripts/handoff_readback.tcl``) reads the LEF, each
 Liberty view and a top netlist that holds the block in OpenROAD, links the
@@ -73,8 +74,9 @@ OpenSTA from the netlist and the SPEF at SS and FF. It fails when the port
 names and directions of the netlist, the LEF and the views differ, when a
 pin, an obstruction or a supply pin is out of place, or when a port's
 figure through a Liberty view differs from the flat figure by more than
-5 ps. Its report is ``handoff/readback.rpt``. On run10 it gave these worst
-differences (ps):
+5 ps. Its report is ``handoff/readback.rpt``. On release1 it passed, with
+1,544 port figures of the SS and FF views within 5.0 ps, and gave these
+worst differences (ps):
 
 .. list-table::
    :header-rows: 1
@@ -126,14 +128,15 @@ differences (ps):
      - +210.7
      - known, see below
 
-With the slow view read in place of the fast one (``FAULT=1``) the check
-failed by up to 314 ps. An FF view written with the kit's driving cell on
-the clock ports failed it by up to 11 ps.
+On run10, with the slow view read in place of the fast one (``FAULT=1``),
+the check failed by up to 314 ps. An FF view written with the kit's
+driving cell on the clock ports failed it by up to 11 ps.
 
 Pins and layers
 ---------------
 
-Positions are along the edge, from the south-west corner, in um (run10).
+Positions are along the edge, from the south-west corner, in um
+(release1).
 Each group alternates between its two layers.
 
 .. list-table::
@@ -187,7 +190,7 @@ Clocks
    * - ``reg_clk``
      - 100 MHz
      - the reg_clk side of the register port and its reset synchronizer
-       (run10: 89 registers, 87 of them scan flops)
+       (release1: 89 registers, 87 of them scan flops)
 
 The two clocks are asynchronous, and no phase relation between them is
 needed. The block has no generated clocks, and its clock gates are inside
@@ -198,7 +201,7 @@ Clocking, resets and test. The testbench runs only the ratio of 10.
 The chip balances its clock tree to the block's insertion delay, from an
 ideal edge at the block's pin to the mean arrival at its registers (clock
 gates and lockup latches left out). The port budgets below count from that
-mean. Run10:
+mean. Release1, from the read-back's flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +211,15 @@ mean. Run10:
      - SS: mean (range)
      - FF: mean (range)
    * - ``core_clk``
-     - 312.5 ps (252.4 to 370.6)
-     - 196.4 ps (159.8 to 248.6)
+     - 312.5 ps (252.3 to 370.7)
+     - 196.4 ps (159.8 to 248.7)
    * - ``reg_clk``
      - 355.2 ps (348.6 to 359.7)
      - 210.5 ps (203.9 to 215.1)
 
-Sign-off reads the same means with a BUFx4 driving the clock pin, which
-adds its own delay: 340.8 and 207.3 ps for ``core_clk``, 368.4 and
-216.0 ps for ``reg_clk``.
+Release1's sign-off reads the same means with a BUFx4 driving the clock
+pin, which adds its own delay: 340.8 and 207.3 ps for ``core_clk``, 368.4
+and 216.0 ps for ``reg_clk``.
 
 Port timing
 -----------
@@ -255,8 +258,11 @@ clock arrival at the block's registers.
 
 * The block assumes a BUFx4 driver on every input and a 10 fF load on every
   output, with a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
-* The registers on port paths lie within 30 ps of the mean arrival, and
-  the clock tree stage reports their spread.
+* The specification holds the registers on port paths within 30 ps of the
+  mean arrival, and the clock tree stage reports their spread. Release1
+  misses this: of its 454 port registers, 22 at SS, 16 at TT and 6 at FF
+  lie further out, the worst (``east_data[127]``) 43.1 ps early at SS.
+  The figures below include that spread.
 * West and east traffic is valid-only, with no backpressure. The east
   outputs come straight from registers, and ``east_data`` and ``east_side``
   are zero while ``east_valid`` is low. 23 bits of ``west_hdr`` (9 to 31)
@@ -265,7 +271,7 @@ clock arrival at the block's registers.
   and ``reg_rdata`` come from ``reg_clk`` registers.
 
 As built, from an ideal clock edge at the block's pin with a 10 fF load
-and no derate, run10 gives these figures (ps). A negative setup means
+and no derate, release1 gives these figures (ps). A negative setup means
 that data may arrive after the edge at the pin.
 
 .. list-table::
@@ -278,31 +284,31 @@ that data may arrive after the edge at the pin.
      - FF
    * - west
      - setup, hold
-     - -174.0 to -41.9, 102.9 to 211.7
-     - -130.2 to -48.2, 70.3 to 154.6
+     - -174.0 to -42.1, 103.1 to 211.7
+     - -130.2 to -48.3, 70.5 to 154.6
    * - north in
      - setup, hold
-     - -219.6 to -184.0, 220.8 to 256.0
+     - -219.0 to -184.0, 220.8 to 255.7
      - -141.3 to -126.3, 147.6 to 162.4
    * - scan in
      - setup, hold
-     - -188.6 to -70.1, 133.5 to 239.3
-     - -127.6 to -48.3, 83.3 to 153.5
+     - -188.7 to -70.1, 134.7 to 239.4
+     - -127.7 to -49.4, 84.3 to 153.5
    * - east
      - clock-to-output
-     - 413.6 to 577.4
-     - 242.0 to 334.1
+     - 413.3 to 577.3
+     - 241.8 to 334.0
    * - north out
      - clock-to-output
      - 499.9 to 582.7
      - 283.6 to 318.4
    * - scan out
      - clock-to-output
-     - 474.7 to 742.6
-     - 288.1 to 457.4
+     - 473.7 to 742.4
+     - 287.6 to 457.4
    * - resets
      - path to the synchronizers
-     - 187.9 to 288.1
+     - 188.0 to 287.9
      - 91.9 to 135.3
 
 Using the Liberty views
@@ -482,13 +488,13 @@ open. ``scan_en`` selects shift.
        each chain and carry no meaning.
 
 * The 16 chains are stitched after placement and balanced within 10%
-  (run10: 654 to 655 flops each, 10,467 in all). ``scan_chains.txt`` gives
-  their order.
+  (release1: 654 to 655 flops each, 10,467 in all). ``scan_chains.txt``
+  gives their order.
 * Shift runs at 10 ns (100 MHz). ``core_clk`` and ``reg_clk`` must come
   from one tester source, because the shift constraints time both pins as
   one clock. Every input and output, the reset pins included, has a 4.0 ns
-  budget against it. Run10 signed off shift with +4.82 ns of setup slack
-  at SS and +5.9 ps (SS) and +3.3 ps (FF) of hold slack.
+  budget against it. Release1 signed off shift with +4.82 ns of setup
+  slack at SS and +7.70 ps (SS) and +3.49 ps (FF) of hold slack.
 * The ``reg_clk`` registers sit at the end of one chain, behind a lockup
   latch that is open while ``core_clk`` is low.
 * The four flops of the two reset synchronizers clear asynchronously and
@@ -506,7 +512,7 @@ block's drop is computed with all of them fed.
 
 The specification's limit is a static drop of 3% per rail. The drops of
 the chip's grid up to the block's pins and of the block's own grid add, so
-the limit is shared between the levels. At sign-off run10's block used
+the limit is shared between the levels. At sign-off release1's block used
 1.58% on ``VDD`` and 1.50% on ``VSS``, at the workload's power, which
 leaves the chip's grid 1.42% and 1.50% where the chip holds the sum to the
 same 3%.
@@ -520,8 +526,8 @@ the specification's macro power (3.0 mW per 256x128, 2.0 mW per 256x64 and
 1.2 mW per 128x64 and 256x32).
 
 * The block's own slack at SS and FF rests on these views wherever a path
-  starts or ends at a macro, so run10's sign-off slack (setup +4.4 ps at
-  SS, hold +5.9 ps at SS and +3.3 ps at FF) is an estimate.
+  starts or ends at a macro, so release1's sign-off slack (setup +4.36 ps
+  at SS, hold +7.70 ps at SS and +3.49 ps at FF) is an estimate.
 * The IR drop figures rest on the specification's macro power and are
   estimates.
 * No port path starts or ends at a macro (checked at FF on run10's netlist
