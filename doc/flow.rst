@@ -10,8 +10,11 @@ set-up. Each stage runs in Yosys or OpenROAD sessions of its own, reads
 the database of the stage before and writes its own into
 ``build/salmon_pal``.
 
-Figures are from run10, the clean ``make signoff`` at commit 232a2ac,
-unless another run is named. Later changes, not yet run, are listed at the
+Figures are from release1, unless another run is named. Release1 is the
+release's ``make signoff`` in a fresh clone, at commit fcd282c. The stages
+up to the clock tree ran at 165a3de and global and detailed routing at
+997607a, and the content stamps show that no stage's inputs changed at
+fcd282c. The changes that release1 was the first to run are listed at the
 end.
 
 Technology set-up
@@ -76,7 +79,7 @@ Synthesis
 Yosys reads the RTL with ``read_slang`` and synthesizes it flat, naming
 each flop after the bit that it drives so that equivalence and the
 constraints find the RTL's registers. ABC's ``&nf`` mapper maps, buffers
-and sizes against 650 ps at SS without wires. Run10 gave 88,108 cells
+and sizes against 650 ps at SS without wires. Release1 gave 88,108 cells
 (29,450 LVT, 58,647 RVT), derived in the Salmon-PAL specification's Size
 section.
 
@@ -87,12 +90,13 @@ The scan swap runs before the core is sized, so the core holds the scan
 flops. Each flop is rebuilt under its own name as its scan twin, since
 ``swapMaster`` refuses the two extra pins, with SI on a tie-low net until
 stitching. The four reset synchronizer flops keep their asynchronous clear,
-and any other flop without a twin stops the stage. Run10 swapped 10,467 flops.
+and any other flop without a twin stops the stage. Release1 swapped 10,467
+flops.
 
 The block's ``floorplan.tcl`` and ``pdn.tcl`` then build what the
-specification's Floorplan section derives. Run10's log reads 12,413 um2 of
-cells, a die of 289.44 x 144.72 um at 52.0%, five macro columns and three
-channels of 24.6 um. The stage neither repairs nor reports timing.
+specification's Floorplan section derives. Release1's log reads
+12,413 um2 of cells, a die of 289.44 x 144.72 um at 52.0%, five macro
+columns and three channels of 24.6 um. The stage neither repairs nor reports timing.
 
 Placement with scan stitch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,13 +104,13 @@ Placement with scan stitch
 * Global placement is timing and routability driven at density 0.55. CI
   (``make test``) leaves both out and stops at ``3_1_gplace.odb``.
 * The chains are stitched by location, as the specification's Scan section
-  describes. Run10: 10,380 core_clk and 87 reg_clk flops in 16 chains of
+  describes. Release1: 10,380 core_clk and 87 reg_clk flops in 16 chains of
   654 to 655, the reg_clk flops ending chain 7.
 * Ports are buffered and slew is repaired with the case analysis on
   ``scan_en`` and ``test_mode`` lifted, because the resizer leaves nets
   under case analysis alone and the scan enable would stay unbuffered.
-* Setup is repaired against the margined slack (run10: -3.1 ps, in 18.5
-  minutes). A throw-away global route gives the congestion estimate.
+* Setup is repaired against the margined slack (release1: -3.1 ps, in
+  14.0 minutes). A throw-away global route gives the congestion estimate.
 
 Clock tree with its shift hold session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,17 +121,18 @@ the constraints again so that port budgets count from the mean arrival.
 
 * ``BUFx4`` stages after the reg_clk port bring reg_clk's mean arrival at
   SS up to core_clk's, for shift, where one tester clock drives both trees
-  (run10: 12 buffers, from 276.6 ps early to 14.1 ps late).
+  (release1: 12 buffers, from 276.6 ps early to 14.1 ps late).
 * Leaves whose port registers come within 10 ps of the 30 ps spread are fed
-  from higher up or resized, in up to three rounds (run10: 344 functional
-  port registers at -26.2 to +9.8 ps at SS).
+  from higher up or resized, in up to three rounds (release1: 344
+  functional port registers at -26.2 to +9.8 ps at SS).
 * Setup is repaired on the worst fifth of the endpoints and hold to 15 ps.
 
 Shift hold across the two trees and at the bypassed reset inputs is timed
 only in shift, so a second session loads ``shift.sdc`` alone, repairs hold
 to 15 ps, delays each reset port until its hold and removal slack reach
-80 ps, and writes ``4_cts.odb``. Run10: setup -2.9 ps and hold -6.1 ps at
-SS, +3.9 ps at FF, shift hold +27.3 ps, reset ports +85.0 and +83.9 ps.
+80 ps, and writes ``4_cts.odb``. Release1: setup -2.9 ps and hold -6.1 ps
+at SS, +3.9 ps at FF, shift hold +27.3 ps, reset ports +85.0 and +83.9 ps,
+in 9.9 minutes for both sessions.
 
 Global route
 ~~~~~~~~~~~~
@@ -147,15 +152,16 @@ without overflow the stage repairs, in this order:
 Hold is not repaired here. The repairs use the set-up's per-layer RC,
 since the resizer estimates its own parasitics. Only the stage report uses
 the GCell-priced estimate of ``flow/lib/net_estimate.tcl``, written as
-``5_1_grt.spef`` and read at SS and FF. Run10 ended with no overflow and
-+0.1 ps of setup, at the per-layer RC that the report then used, in 3.8
-minutes.
+``5_1_grt.spef`` and read at SS and FF. Release1 ended with no overflow,
++0.6 ps of setup and -23.7 ps of hold on that estimate, in 5.7 minutes.
+Run10, whose report still used the per-layer RC, read +0.1 ps of setup on
+the same database.
 
 Detailed route
 ~~~~~~~~~~~~~~
 
 The router stops after 30 rounds at most, and violations left go to
-sign-off. Run10 left none, with 742,969 um of wire, in 32.6 minutes.
+sign-off. Release1 left none, with 742,969 um of wire, in 32.3 minutes.
 
 ECO rounds
 ~~~~~~~~~~
@@ -175,9 +181,24 @@ libraries ahead of SS (STA-1111, below).
 Only new and changed cells are legalized. Their nets and those of their
 row neighbours (clock nets excepted) are routed again, with retries for a
 pin without access (DRT-1231) and for the nets in the violation report.
-On run10, round 1 changed 391 cells and took setup and hold from +2.2 and
--23.0 ps to +4.4 and +4.6 ps, round 2 changed 7 and left both as they
-were, and round 3 changed 46 and took shift hold from +6.5 to +13.8 ps.
+Release1's rounds, with slack before and after each:
+
+=====  ======================  ================  ==============  =========  =======
+round  cells changed           setup             hold            routing    minutes
+                                                                 left
+=====  ======================  ================  ==============  =========  =======
+1      519 (509 hold buffers)  +2.2, +4.4 ps     -23.0, +5.6 ps  271        51.1
+2      9 (9 hold buffers)      +4.4, +4.4 ps     +5.6, +7.0 ps   0          16.6
+3      44 (44 hold buffers)    +4.82, +4.82 ns   +7.8, +14.3 ps  0          16.4
+=====  ======================  ================  ==============  =========  =======
+
+Round 3 is timed in shift mode alone. Round 1's detailed route met
+DRT-1231 on the scan input of ``u_cluster8.node_colors[7]``, routed that
+net again and then stayed at 271 violations, which the retry of the 146
+nets named in them did not lower. Round 2 ran because of those violations.
+It routed in a new session, where the router cleared them (197, 7, 1 and
+0 over its iterations). On run10, round 1 had routed clean with 391 cells
+changed, and round 2 had changed 7 without moving either slack.
 
 Finish and hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,7 +209,9 @@ wires) and writes the final database, netlist, SPEF, abstract LEF and GDS.
 Each Liberty view and each mode's SDC is written in a session of its own,
 because with several corners loaded the fast view takes the slow
 clock-to-output. ``make handoff`` gathers the views and reads them back as
-a top would, as the Salmon-PAL integration notes describe.
+a top would, as the Salmon-PAL integration notes describe. Release1's
+finish read setup +4.4 ps and hold +7.7 ps at SS, and hold +6.9 ps at FF,
+in 3.4 minutes.
 
 Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,8 +219,33 @@ Sign-off and own checks
 ``make signoff`` runs ``signoff run``, ``make handoff`` and the own checks
 (scan shift and balance, SLVT share, net capacitance and slack correlation,
 reset X check, port registers, hand-off read-back). Only a failed own check
-fails the target. Run10 gave SIGNOFF OPEN with mutants open and ran the
-first six own checks, of which the net capacitance correlation failed.
+fails the target. Release1 gave SIGNOFF OPEN, with 27 checks passed and
+only mutants open. Six of its eight own checks passed. The net capacitance
+correlation failed at 60.5% of 7,577 nets, and the port register check at
+-43.1 ps from the core_clk mean at SS.
+
+Release1 took 3 hours 3 minutes from the end of the technology set-up
+(08:31:37) to the end of the own checks. Each stage's time below runs
+from the end of the stage before, except global routing, which started
+at 08:58:44.
+
+======================  ========  =======
+stage                   ended     minutes
+======================  ========  =======
+synthesis               08:33:22  1.8
+floorplan               08:34:32  1.2
+placement               08:48:33  14.0
+clock tree              08:58:29  9.9
+global route            09:04:27  5.7
+detailed route          09:36:46  32.3
+ECO round 1             10:27:50  51.1
+ECO round 2             10:44:27  16.6
+ECO round 3             11:00:49  16.4
+finish                  11:04:10  3.4
+sign-off run            11:23:28  19.3
+hand-off                11:24:43  1.3
+own checks              11:34:43  10.0
+======================  ========  =======
 
 Repeatability
 -------------
@@ -207,7 +255,10 @@ only at the same thread count, so each OpenROAD stage runs at the count in
 the Makefile that built the present databases, and so do the sessions that
 the tree and ECO stages start. Synthesis and CI take ``THREADS`` (8, set to
 5 in run10). Run10 repeated run8's netlist, placed DEF and scan chains
-byte for byte, and its tree report line for line.
+byte for byte, and its tree report line for line. Release1 repeated
+run10's netlist, placed DEF, scan chains, tree, global route and routed
+databases byte for byte, so its figures up to detailed routing are
+run10's.
 
 A stage runs again when the content of its inputs changes, not their
 dates. Its stamp in ``build/salmon_pal/stamps`` holds the SHA-256 of every
@@ -235,7 +286,7 @@ hold, ECO round 3         15 ps    run8's shift reference read 12 ps later at FF
 
 The setup margins are added to the SDC's 30 ps setup uncertainty, and
 sign-off adds none. They were first estimates. The Salmon-PAL correlation
-report measures them on run10, where each stage reads 4 to 27 ps more
+report measures them on release1, where each stage reads 4 to 27 ps more
 pessimistic than routed in WNS and median, and says why they stay. The
 floorplan margin is not measured. The ECO repairs hold to 7 ps for its
 5 ps goal because a round's own routes change the coupling beside them
@@ -243,17 +294,30 @@ floorplan margin is not measured. The ECO repairs hold to 7 ps for its
 after extraction). The clock settings have their reasons in ``clock.tcl``
 and in the specification's Clocking, resets and test section.
 
-Changes since run10
--------------------
+Changes first run in release1
+-----------------------------
 
-* The global route stage reports on the GCell-priced estimate (+0.6 ps
-  WNS in a scratch session on run10's database).
+These changes came after run10, and release1 is the first run with them.
+
+* The global route stage reports on the GCell-priced estimate. Release1
+  read +0.6 ps of setup there, against +4.4 ps routed, as a scratch
+  session on run10's database had.
 * The ECO and finish read the FF libraries first. The FF views of the RVT
   ``XOR2``, ``XNOR2`` and ``HAxp5`` cells have a timing group that the SS
   views lack (STA-1111), dropped when FF is read second. Run10's ECO read
   the hold of ``u_act_cost.g_plane[0].sum23[1][5]`` 5.1 ps better at FF
-  than sign-off did.
-* The functional ECO rounds repair hold to 7 ps instead of 5 ps.
-* The own checks gained the port register check and the read-back.
+  than sign-off did. In release1 the finish read functional hold +6.9 ps
+  at FF and sign-off +6.63 ps.
+* The functional ECO rounds repair hold to 7 ps instead of 5 ps. On the
+  FF-first view round 1 inserted 509 hold buffers, against run10's 380,
+  and round 2 took the hold WNS from +5.6 to +7.0 ps with 9 more.
+  Sign-off's functional hold is +7.70 ps at SS and +6.63 ps at FF, so the
+  5 ps goal holds in functional mode. Its worst hold is in shift, +3.49 ps
+  at FF from ``reg_wdata[7]`` to ``u_reg_port.cmd_wdata[7]``, although
+  round 3 read no shift hold under +14.3 ps. That endpoint is not traced.
+* The own checks gained the port register check and the read-back. In
+  release1 the read-back passed and the port register check failed
+  (22 registers at SS, 16 at TT and 6 at FF beyond 30 ps).
 
-The next ``make signoff`` rebuilds from the global route stage on.
+Round 1's route stalled after DRT-1231, as run9's did, and round 2's new
+session cleared the violations.
