@@ -503,9 +503,9 @@ as a whole take 58%. The planned size is the measured count.
 The figures come from the flat netlist synthesized at 35a1eee with the
 flow's synthesis script and settings: ABC's ``&nf`` mapper against 650 ps
 at SS, LVT and RVT, Yosys 0.69. That netlist is identical to run10's
-(232a2ac) and has the count of run4 (27f4361). We gave each cell to the
-unit whose registers, macro pins or output ports it feeds, tracing back
-from them through the logic. A cell that feeds several units is split
+(232a2ac) and release1's (fcd282c), and has the count of run4 (27f4361).
+We gave each cell to the unit whose registers, macro pins or output ports
+it feeds, tracing back from them through the logic. A cell that feeds several units is split
 evenly between them (998 cells, 576 of them buffers). The trace is
 ``scripts/cell_units.py``, with the unit of each register group in
 ``scripts/cell_units.json``, run by hand on the synthesized netlist. It is
@@ -627,8 +627,8 @@ logic that works on each group as it arrives fills the west field. The 11
 macros stand in five short columns across the middle of the core, in pipe
 order, and ``east_format`` sits in the east strip beside its pins. The
 floorplan stage computes every size from the netlist that it reads, after
-the scan swap. The figures below come from run10's floorplan log and
-database (232a2ac).
+the scan swap. The figures below come from release1's floorplan log and
+database (fcd282c), which are the same as run10's.
 
 Outline
 ~~~~~~~
@@ -653,7 +653,7 @@ the east and west margins.
    :widths: 40 60
 
    * - item
-     - run10 (232a2ac)
+     - release1 (fcd282c)
    * - macro area
      - 8,467 um2 (4 x 1,404.5 + 702.2 + 4 x 361.2 + 2 x 351.1)
    * - cell area, scan flops included
@@ -670,7 +670,7 @@ the east and west margins.
 The die of 289.44 x 144.72 um is a goal from the RTL freeze on, and may not
 grow. The sign-off limits hold it (``die_area_um2`` at most 41,888), but
 the floorplan stage does not, since it derives the outline afresh from
-every netlist. Note that run10 lies close to the next step: with about
+every netlist. Note that release1 lies close to the next step: with about
 16 um2 more of cells the core height rounds up by 0.54 um and the die
 becomes 290.52 x 145.26 um.
 
@@ -779,7 +779,7 @@ edges.
    * - edge
      - ports, in order
      - layers
-     - span (run10)
+     - span (release1)
    * - west
      - ``west_hdr_valid``, ``west_hdr``, ``west_pix_valid``, ``west_pix``
        (226 pins)
@@ -885,7 +885,7 @@ predictor banks, at 4.7 uA/um2, this pitch keeps the drop near half of the
 limit, and six strap pitches (32.4 um) would exceed it. The table puts the
 index store pair slightly higher, at 4.9 uA/um2. The calculation behind the
 stated drops, from the mesh resistance to the drop at each pitch, is not
-yet written. Run10's sign-off measured 1.58% on ``VDD`` and 1.50% on
+yet written. Release1's sign-off measured 1.58% on ``VDD`` and 1.50% on
 ``VSS``.
 
 The block's limit counts from its own M9 pins. In the chip the drop of the
@@ -901,9 +901,9 @@ Clocks
 ``core_clk`` (1.0 ns) clocks every register except 89, which run on
 ``reg_clk`` (10 ns). These are the 87 flops of ``reg_port``, its two
 synchronizers included, which are scan flops, and the two flops of the
-``reg_clk`` reset synchronizer, which are not (run10, 232a2ac, tree report
-and netlist). The scan lockup latch takes ``core_clk``. The two clocks are
-asynchronous, and there are no generated clocks. Both clock pins are on the
+``reg_clk`` reset synchronizer, which are not (release1, fcd282c, tree
+report and netlist). The scan lockup latch takes ``core_clk``. The two
+clocks are asynchronous, and there are no generated clocks. Both clock pins are on the
 north edge.
 
 Clock tree
@@ -921,7 +921,7 @@ Clock tree
   then gets a ``BUFx12f`` of its own, fed from the input (branch) net of
   the leaf buffer of its clock nearest to the pin, and placed halfway
   between that buffer and the pin. The macro is then clocked with the
-  registers in front of it, and the leaf keeps its load. Run10's tree
+  registers in front of it, and the leaf keeps its load. Release1's tree
   report gives 29.2 to 66.8 ps of slew at the 11 macro clock pins.
 * Registers on port paths must lie within 30 ps of the mean arrival of
   their clock, from which the port budgets count.
