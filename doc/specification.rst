@@ -505,8 +505,8 @@ flow's synthesis script and settings: ABC's ``&nf`` mapper against 650 ps
 at SS, LVT and RVT, Yosys 0.69. That netlist is identical to run10's
 (232a2ac) and release1's (fcd282c), and has the count of run4 (27f4361).
 We gave each cell to the unit whose registers, macro pins or output ports
-it feeds, tracing back from them through the logic. A cell that feeds several units is split
-evenly between them (998 cells, 576 of them buffers). The trace is
+it feeds, tracing back from them through the logic. A cell that feeds
+several units is split evenly between them (998 cells, 576 of them buffers). The trace is
 ``scripts/cell_units.py``, with the unit of each register group in
 ``scripts/cell_units.json``, run by hand on the synthesized netlist. It is
 not part of the flow.
@@ -903,8 +903,8 @@ Clocks
 synchronizers included, which are scan flops, and the two flops of the
 ``reg_clk`` reset synchronizer, which are not (release1, fcd282c, tree
 report and netlist). The scan lockup latch takes ``core_clk``. The two
-clocks are asynchronous, and there are no generated clocks. Both clock pins are on the
-north edge.
+clocks are asynchronous, and there are no generated clocks. Both clock
+pins are on the north edge.
 
 Clock tree
 ~~~~~~~~~~
