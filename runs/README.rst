@@ -451,6 +451,26 @@ A record of each run that decided something follows the table.
      - 
      - 0
      - 380 + 5 + 46 hold buffers, every round routed clean; SIGNOFF OPEN, only mutants open, 2 h 41 min in all, see run10.rst
+   * - release1
+     - fcd282c, fresh clone
+     - 8
+     - global and detailed route
+     - +0.6 on the GCell price
+     - 0
+     - -23.7
+     - 0
+     - 0
+     - databases through detailed routing byte-identical to run10's
+   * - release1
+     - fcd282c, fresh clone
+     - 8
+     - ECO rounds 1 to 3, finish, hand-off, sign-off
+     - +4.36 (sign-off)
+     - 0
+     - +3.49 (sign-off, shift FF); func FF +6.63
+     - 
+     - 0
+     - 509 + 9 + 44 cells; round 1 stalled at 271 violations after DRT-1231 and round 2 cleared them; SIGNOFF OPEN, only mutants open; 3 h 3 min, see release1.rst
 
 Records
 -------
@@ -485,3 +505,6 @@ Records
 * ``portreg3.rst``: per-register clock buffers at the tree stage fix the
   early port registers but not the SRAM read registers at the scan chain
   ends, which a slow third-level tree net makes late.
+* ``release1.rst``: the release run from a fresh clone at fcd282c, with
+  the FF views read first in the ECO, which lifts func hold at FF to
+  +6.63 ps, and the hand-off views read back within 5 ps.
