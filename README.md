@@ -8,44 +8,61 @@ Hadamard cost, and sends east either the palette decision with palettes and
 indices or the residuals of the cheaper domain. It is one flat level,
 `salmon_pal`, on ASAP7 at 1.0 GHz, with 11 SRAM macros.
 
-![salmon_pal GDS, run10](runs/run10_gds.png)
+![salmon_pal GDS, release1](runs/release1_gds.png)
 
-The block is **not signed off**: its sign-off verdict is SIGNOFF OPEN,
-with mutants the only open item. Run10 rebuilt it with `make signoff` from
-an empty build folder (232a2ac, 2 hours 41 minutes): the frozen RTL to a
-routed database, GDS, netlist, SPEF, LEF and Liberty, a whole `signoff
-run` that passed 27 checks, and the own checks. Timing passes in both
-modes at SS, TT and FF (setup +4.43 ps in func at SS, hold +3.28 ps at FF,
-removal +32.4 ps), as do clock slew (50.0 ps against 60 ps), signal slew,
-drc, lvs, routing, equivalence, gate-level simulation, crossings and IR
-drop. Mutants stay open at 24 of 30 caught (26 needed). The pre-route
-slack correlation holds at every stage. The net capacitance correlation
-is missed, and after routing the port registers
-spread wider than the specification's 30 ps. Every miss stands in
-`signoff/pending` or below.
+This is **release 1.0**, at commit fcd282c. The block is **not signed
+off**. Release1, a `make signoff` from a fresh clone of that commit with
+an empty build folder (3 hours 3 minutes on 15 cores, `runs/release1.rst`),
+gave SIGNOFF OPEN with 27 checks passed and mutants the only open one, and
+`signoff run --release` on the same build gave SIGNOFF FAIL on the same
+mutants item. The clone ran synthesis through the clock tree at 165a3de and
+routing at 997607a before it was moved to fcd282c; the files those stages
+read are the same at fcd282c, whose content stamps showed every stage up to
+date after the run.
+
+What is closed, from release1: timing in both modes at SS, TT and FF
+(setup +4.36 ps in func at SS, hold +3.49 ps in shift at FF and +6.63 ps in
+func at FF, removal +31.1 ps), clock slew (50.1 ps against 60 ps), signal
+slew, drc, lvs, routing, equivalence, gate-level simulation, crossings, IR
+drop, the size check, the outline goal, the pre-route slack correlation,
+scan, the reset X check and the hand-off views' read-back.
+
+What is open, each in `signoff/pending` with its figure and cause:
+
+- mutants, 24 of 30 caught against 26 needed, with 19 of 20 in control.
+  The seven survivors are argued to change no output, and the command's
+  proofs for them stop at its fixed CPU limit.
+- the net capacitance correlation, 60.5% of 7,577 long nets within 10% of
+  extracted against 90%, after three estimates (`runs/netcap3.rst`).
+- the port registers, 43.1 ps from the mean clock arrival at SS against
+  the specification's 30 ps (sign-off's own limit of 50 ps is met), after
+  three attempts (`runs/portreg3.rst`).
 
 ## Targets
 
+Figures are from release1 (commit fcd282c) unless the row names another run.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, placed, ideal clock | WNS of -50 ps or better before the tree | -29.7 ps (TNS -0.08 ns) with the flow's 40 ps placement margin added to the 30 ps uncertainty | run4 placement, 27f4361 |
-| core_clk after the clock tree, placement estimate | 0 ps | setup -2.9 ps (TNS -6.0 ps) at SS with the 15 ps tree margin; hold -6.1 ps at SS, +3.9 ps at FF; shift hold +27.3 ps, reset inputs +86.2 ps | run8 tree stage, f3d158f (equal to run7's); missed at this stage, met after routing |
-| global routing | no overflow | 0 overflow; setup +0.1 ps on the estimate after the clock sink, slew and setup repairs | run10 global route, 232a2ac |
-| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +4.43 ps at SS (func); hold +3.28 ps at FF over both modes; removal +32.4 ps at FF; clock slew 50.0 ps (limit 60) | run10 sign-off run, 232a2ac; met |
-| port registers against the mean clock arrival | within 30 ps | tree stage: core_clk -26.2 to +9.8 ps at SS, -11.3 to +15.0 ps at FF over 344 registers, reg_clk within 5.1 ps; routed, sign-off's port skew over 375 registers: 42.8 ps at SS, 38.3 ps at TT, 36.8 ps at FF (sign-off limit 50 ps), reg_clk 6.6 ps | run10 tree stage (62c9feb) and sign-off run (232a2ac); missed after routing |
-| first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | `signoff --only design,bench` at cfbdfea |
-| throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | the same bench run, workload |
-| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 7 behind a lockup latch; the shift simulation passes on the final netlist (911 shift cycles) | run10 final netlist, 232a2ac, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
-| outline and starting utilization | 2:1, 52% | 289.44 x 144.72 um die, 52.0% | run4 floorplan, 27f4361 |
-| SLVT share | at most 28% of cells | 0 of 100,574 cells: the Vt plan leaves SLVT out | run10 final database, 232a2ac, `scripts/slvt_share.tcl` |
-| no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 0 unknown items | `scripts/reset_x_check.sh` at 77e2edd, the frozen RTL |
-| cells | about 50,000 in the requirements' estimate, corrected to the measured count | 88,108 (81,833 without buffers and ties) at COLUMNS 8, the smallest width accepted. The estimate counted one set of 48 SAD comparators, but each of the three palette clusters has its own 4 x COLUMNS + 22, 162 in all (37,742 cells) | synthesis at 35a1eee, identical to run10's (232a2ac) and equal to run4's count (27f4361) |
+| core_clk at SS, placed, ideal clock | WNS of -50 ps or better before the tree | -3.1 ps with the flow's 40 ps placement margin added to the 30 ps uncertainty | release1 placement, `scripts/slack_correlation.tcl` |
+| core_clk after the clock tree, placement estimate | 0 ps | setup -2.9 ps (TNS -6.0 ps) at SS with the 15 ps tree margin; hold -6.1 ps at SS, +3.9 ps at FF; shift hold +27.3 ps, reset inputs +86.2 ps | release1 tree stage (identical to run10's and run8's); missed at this stage, met after routing |
+| global routing | no overflow | 0 overflow; setup +0.6 ps at SS on the GCell-priced estimate after the clock sink, slew and setup repairs | release1 global route |
+| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +4.36 ps at SS (func); hold +3.49 ps at FF over both modes (shift, `reg_wdata[7]`), +6.63 ps in func; removal +31.1 ps; clock slew 50.1 ps (limit 60), signal slew 312.1 ps (limit 320) | release1 sign-off run; met |
+| port registers against the mean clock arrival | within 30 ps | core_clk -43.1 to +41.5 ps at SS (22 of 375 outside), 16 outside at TT, 6 at FF; reg_clk within 6.7 ps; sign-off's port skew 43.1 ps at SS (its limit 50 ps) | release1, `scripts/port_registers.tcl` and sign-off run; missed |
+| first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release1 sign-off run, bench |
+| throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release1 sign-off run, workload |
+| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 654 to 655 flops (0.2%), reg_clk flops at the end of chain 7 behind a lockup latch; the shift simulation passes on the final netlist (911 shift cycles) | release1, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
+| outline and starting utilization | 2:1, 52%, die at most 41,888 um2 | 289.44 x 144.72 um die (41,887.8 um2), 52.0% | release1 floorplan and sign-off goals |
+| SLVT share | at most 28% of cells | 0 of 100,702 cells: the Vt plan leaves SLVT out | release1, `scripts/slvt_share.tcl` |
+| no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 0 unknown items | release1, `scripts/reset_x_check.sh` |
+| cells | about 50,000 in the requirements' estimate, corrected to the measured count | 88,108 (81,833 without buffers and ties) at COLUMNS 8, the smallest width accepted. The estimate counted one set of 48 SAD comparators, but each of the three palette clusters has its own 4 x COLUMNS + 22, 162 in all (37,742 cells) | synthesis at 35a1eee, identical to release1's and run10's |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
-| static IR drop | 3% per rail | VDD 1.58%, VSS 1.50% (SRAM power as stated in the limits, so an estimate) | run10 sign-off run, 232a2ac |
-| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 53.4% of 7,583 nets, worst layer M5 at 31.3%; the routed wires priced at the same per-layer RC reach only 57.4%, since coupling (57% of a net's capacitance) varies from net to net | run10, 232a2ac, `scripts/net_cap_correlation.tcl`; missed |
-| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement -3.1 and +30.7 ps, tree -2.9 and +43.2 ps, global route +0.1 and +33.6 ps, against routed +4.4 and +57.5 ps | run10, 232a2ac, `scripts/slack_correlation.tcl`; met |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | `make test` on a clean clone at 51ce699 (the frozen RTL), as at 474dbce; listed in `signoff/pending` |
-| coverage | 90% of lines and branches | 99.75% of lines, 99.20% of branches | `signoff --only coverage` at 5ea8f75 (the frozen RTL), and in CI |
+| static IR drop | 3% per rail | VDD 1.58%, VSS 1.50% (SRAM power as stated in the limits, so an estimate) | release1 sign-off run |
+| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 60.5% of 7,577 nets on the GCell-priced global route estimate, worst layers M7 25.0% of 4 and M6 39.7% of 1,386; the per-layer RC gives 53.4%, the routed wires at that RC 57.6% | release1, `scripts/net_cap_correlation.tcl`; missed |
+| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement -3.1 and +30.7 ps, tree -2.9 and +43.2 ps, global route +0.6 and +53.3 ps, against routed +4.4 and +57.5 ps | release1, `scripts/slack_correlation.tcl`; met |
+| hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release1, `scripts/handoff_readback.tcl` |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (missed) and 19 of 20 | release1 sign-off run; listed in `signoff/pending` |
+| coverage | 90% of lines and branches | 99.75% of lines, 99.20% of branches | release1 sign-off run, and in CI |
 
 The requirements estimated about 50,000 cells, and the planned size is
 corrected to the measured 88,108 at `COLUMNS` = 8, the smallest compare
@@ -65,21 +82,20 @@ Known weaknesses, none of which fails a check:
 - The predictor's branch for a fourth free image slot cannot be reached,
   since at most two slots are in use when a node starts. It stays in the
   frozen RTL as dead code.
-- After a pin without an access point, ECO round 1 routes again in the same
-  session, where the router stalled at 1,148 violations on run9. A later
-  round now routes again whenever the round before left violations, and
-  run9's round 2 cleared them. Run10's round 1 met no such pin.
-- The tree stage balances the 344 registers on the functional ports'
-  paths. Sign-off counts 375, adding the scan chains' first and last flops
-  and the synchronizer stages, and after routing their spread (42.8 ps at
-  SS on run10) is over the specification's 30 ps, though within sign-off's
-  50 ps. The tree stage leaves the index store's register before
-  `scan_out[14]` 51 ps late, and detailed routing moves the `east_data[127]`
-  register from -25.8 to -43.0 ps (run10 record). The tree stage should
-  balance every port's registers, and the global route stage should repair
-  the spread again on its estimate.
-- On run10, ECO round 2's five hold buffers left the +4.6 ps hold WNS
-  that they were to raise to 5 ps.
+- ECO round 1's detailed route met a pin without an access point again on
+  release1 (DRT-1231), and its route in the same session stalled at 271
+  violations, as on run9. Round 2 routes again in a new session whenever
+  the round before left violations, and cleared them in four passes.
+- The shift ECO round read no shift hold under +14.3 ps, and sign-off reads
+  +3.49 ps at `reg_wdata[7]`. The round times the tester's inputs from one
+  reference pin for both corners of its session; its 15 ps margin covers
+  that, with 3.5 ps left.
+- The worst signal slew is 312.1 ps against the 320 ps limit.
+- The outline is the locked goal, and the floorplan stage sizes the die
+  from the cell area. About 16 um2 more of cells would step the die up
+  past the goal, which only sign-off would catch.
+- The global route stage's repairs use the set-up's per-layer RC; only
+  its report and the slack check use the GCell-priced estimate.
 
 ## Using it
 
@@ -93,7 +109,7 @@ library only.
 | `make test` | the test command that CI runs: bench, coverage, mutants, the flow through legalized global placement with its checks, the early sign-off check and the floorplan check |
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
-| `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode, a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair with 15 ps of margin (`ECO_REPAIR=0` keeps the routed database) |
+| `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode (hold repaired to 7 ps for a 5 ps goal, FF views read first), a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair with 15 ps of margin (`ECO_REPAIR=0` keeps the routed database) |
 | `make finish` | fill, final database, netlist, SPEF, the SDC of each mode, LEF, Liberty at SS, TT and FF, and the GDS streamed by KLayout with a run-time copy of the platform's technology file, which holds the layer numbers |
 | `make handoff` | gathers the hand-off views from the final database into `build/salmon_pal/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chains) and reads them back as a top would, against the block's own timing at SS and FF |
 | `make signoff` | the whole `signoff run`, the hand-off views and the project's own checks |
@@ -106,8 +122,10 @@ Each stage saves its database and runs again only when the content of its
 inputs changes. Each flow stage also runs at a thread count fixed in the
 Makefile (`PLACE_THREADS`, `CTS_THREADS` and so on), because placement,
 the tree, routing and the repairs repeat exactly only at one count. A clean
-`make signoff` took 2 hours 41 minutes on 15 cores (run10), and a stage's
-time is in its run record.
+`make signoff` took 3 hours 3 minutes on 15 cores (release1), and a stage's
+time is in its run record. The flow itself is described in the flow plan,
+the views and how a top uses them in the integration notes, and the
+estimates against extraction in the correlation report, all in `doc/`.
 
 ## RTL freeze
 
@@ -129,5 +147,5 @@ a failing test.
 | `flow/` | the Tcl flow library, the technology set-up generator and the block's settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the list of misses |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, flow plan, correlation report, design review |
 | `runs/` | run table, run records and layout pictures |
