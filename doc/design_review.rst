@@ -93,7 +93,7 @@ After the reviews
 
 The faults below were not found by either review. Runs and the project's
 own checks showed them after the plan was fixed. No review of the corrected
-plan is recorded. Figures are from run10 (232a2ac) unless stated.
+plan is recorded. Figures are from release1 (fcd282c) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -108,19 +108,19 @@ plan is recorded. Figures are from run10 (232a2ac) unless stated.
      - The plan gave about 50,000 cells. Synthesis of the frozen RTL at ``COLUMNS`` = 8 gives 88,108, because the estimate counted one set of 48 SAD comparators, while each of the three clusters has its own 4 x ``COLUMNS`` + 22, 162 in all (43% of the cells).
      - serious
      - The planned size is the measured count, derived unit by unit in the specification's Size section. The floorplan stage sizes the core from the netlist, so the outline followed (289.44 x 144.72 um at 52%). The size check's basis stays at 100,000 cells.
-     - Synthesis at 35a1eee, identical to run10's netlist.
+     - Synthesis at 35a1eee, identical to release1's netlist.
    * - L2
-     - The specification holds port registers within 30 ps of their clock's mean arrival. The tree stage balances the 344 registers on functional port paths, while sign-off counts 375, adding the scan chain ends and the synchronizer stages. After routing, the core_clk ones spread from -42.8 to +41.5 ps at SS, 22 of them outside 30 ps.
+     - The specification holds port registers within 30 ps of their clock's mean arrival. The tree stage balances the 344 registers on functional port paths, while sign-off counts 375, adding the scan chain ends and the synchronizer stages. After routing, the core_clk ones spread from -43.1 to +41.5 ps at SS, 22 of them outside 30 ps.
      - minor: sign-off's 50 ps port skew is met
-     - Open. Three attempts at the tree stage missed it, the last because the SRAM read registers at the chain ends sit behind a tree net with 173 ps of slew. A tree with sharper upper nets is the planned fix.
+     - Open. Three attempts at the tree stage missed it, the last because the SRAM read registers at the chain ends sit behind a tree net with 173 ps of slew. A tree rebuilt with half the buffer distance spread them as widely, and repeaters on the upper tree nets are the next step.
      - Own port register check on the final database, which fails. Listed on the sign-off pending list.
    * - L3
      - The net capacitance target asks for the estimate within 10% of extracted for 90% of routed nets over 30 um. The set-up's per-layer RC on the global routes reaches 53.4% of 7,583 nets (M5 31.3%).
      - serious
-     - Open. The global routes match the routed wires, but coupling (57% of a net's capacitance) varies from net to net. Pricing each wire GCell by GCell from the kit's extraction rules (``flow/lib/net_estimate.tcl``) reaches 60.6% of 7,575 nets. The correlation report gives the figures per layer.
-     - Own net capacitance check on run10's global route and final databases, which fails. Listed on the sign-off pending list.
+     - Open. The global routes match the routed wires, but coupling (57% of a net's capacitance) varies from net to net. Pricing each wire GCell by GCell from the kit's extraction rules (``flow/lib/net_estimate.tcl``) reaches 60.5% of 7,577 nets. The correlation report gives the figures per layer.
+     - Own net capacitance check on release1's global route and final databases, which fails. Listed on the sign-off pending list.
    * - L4
-     - ECO round 2 was to lift the functional hold WNS of +4.6 ps to the 5 ps goal. Its five hold buffers lifted the endpoints that it saw under 5 ps, while ``u_decide.satd_rgb_local[9]``, left at 5.1 ps, read 4.6 ps after extraction. Sign-off read +3.28 ps at FF, and the ECO had read the hold of ``u_act_cost.g_plane[0].sum23[1][5]`` 5.1 ps better at FF, because its FF view had lost the FF-only timing groups of some RVT cells (STA-1111).
+     - On run10, ECO round 2 was to lift the functional hold WNS of +4.6 ps to the 5 ps goal. Its five hold buffers lifted the endpoints that it saw under 5 ps, while ``u_decide.satd_rgb_local[9]``, left at 5.1 ps, read 4.6 ps after extraction. Sign-off read +3.28 ps at FF, and the ECO had read the hold of ``u_act_cost.g_plane[0].sum23[1][5]`` 5.1 ps better at FF, because its FF view had lost the FF-only timing groups of some RVT cells (STA-1111).
      - minor: hold is met at sign-off
-     - The functional ECO rounds repair hold to 7 ps for the 5 ps goal, and the ECO and finish stages read the FF libraries first. Open until the flow runs again, since run10 predates both.
-     - Sign-off's hold check on the next ``make signoff``.
+     - The functional ECO rounds repair hold to 7 ps for the 5 ps goal, and the ECO and finish stages read the FF libraries first. On release1 the last functional round read +7.0 ps, the final report +6.9 ps at FF and sign-off +6.63 ps in func at FF. Closed for func. The worst hold is now +3.49 ps in shift at FF, which the shift round read as +14.3 ps from its one reference pin for both corners.
+     - Sign-off's hold check on release1.
