@@ -308,6 +308,20 @@ def wide_pairs(rng, count, limit):
 
 
 # PALETTE
+def escape_leaves(rng, fresh, columns, escape_leaves_at):
+    """Sixteen 8x8 leaves of `columns` colors; the listed leaves get two escapes a group once full."""
+    pixels = []
+    for leaf in range(16):
+        leaf_pixels = run_pixels(rng, fresh.take(columns), 64)
+        if leaf in escape_leaves_at:
+            for g in range((columns + 3) // 4, 16):
+                escapes = fresh.take(2)
+                leaf_pixels[4 * g + 1] = escapes[0]
+                leaf_pixels[4 * g + 3] = escapes[1]
+        pixels.extend(leaf_pixels)
+    return groups_from_pixels(pixels, [GRAY] * 1024)
+
+
 def make_palette(columns):
     case = Case("palette", columns, 12)
     rng = case.rng
@@ -318,18 +332,7 @@ def make_palette(columns):
     case.cu(0, 0x20, screen_groups(rng, [POOL[0], POOL[3], POOL[4], POOL[6], POOL[7], POOL[8]]))
 
     # CU 1: sixteen 8x8 leaves of COLUMNS colors each, escapes in the last leaf
-    pixels = []
-    first_escape_group = (columns + 3) // 4
-    for leaf in range(16):
-        colors = fresh.take(columns)
-        leaf_pixels = run_pixels(rng, colors, 64)
-        if leaf == 15:
-            for g in range(first_escape_group, 16):
-                escapes = fresh.take(2)
-                leaf_pixels[4 * g + 1] = escapes[0]
-                leaf_pixels[4 * g + 3] = escapes[1]
-        pixels.extend(leaf_pixels)
-    case.cu(model.SLOT, 0x21, groups_from_pixels(pixels, [GRAY] * 1024))
+    case.cu(model.SLOT, 0x21, escape_leaves(rng, fresh, columns, (15,)))
 
     # CU 2: one 32x32 leaf reusing entries 0, 1, 2 and others spread over a full predictor
     settings = shadow(columns)
@@ -446,6 +449,7 @@ def make_palette(columns):
     dr1 = results[1]
     require(dr1.chain.leaves == list(range(16)), "palette: DR1 CU not split into sixteen 8x8 leaves")
     require(all(len(dr1.nodes[leaf].colors) == columns for leaf in range(16)), "palette: DR1 leaf size")
+    first_escape_group = (columns + 3) // 4
     for g in range(16):
         depth8 = dr1.nodes[15].indices[4 * g:4 * g + 4]
         depth16 = dr1.nodes[19].indices[4 * (48 + g):4 * (48 + g) + 4]
@@ -653,20 +657,6 @@ def make_after_reset(columns):
 
 
 # PARITY
-def escape_leaves(rng, fresh, columns, escape_leaves_at):
-    """Sixteen 8x8 leaves of `columns` colors; the listed leaves get two escapes a group once full."""
-    pixels = []
-    for leaf in range(16):
-        leaf_pixels = run_pixels(rng, fresh.take(columns), 64)
-        if leaf in escape_leaves_at:
-            for g in range((columns + 3) // 4, 16):
-                escapes = fresh.take(2)
-                leaf_pixels[4 * g + 1] = escapes[0]
-                leaf_pixels[4 * g + 3] = escapes[1]
-        pixels.extend(leaf_pixels)
-    return groups_from_pixels(pixels, [GRAY] * 1024)
-
-
 def single_leaf(colors):
     image = flat(colors[0])
     for y in range(SIZE):
