@@ -1,10 +1,9 @@
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/salmon_pal"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$block_dir/6_final.odb"}]
-set grt_odb [expr {[info exists ::env(GRT_ODB)] ? $::env(GRT_ODB) : "$block_dir/5_1_grt.odb"}]
+set grt_spef [expr {[info exists ::env(GRT_SPEF)] ? $::env(GRT_SPEF) : "$block_dir/5_1_grt.spef"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$block_dir/6_final.spef"}]
 set setup [expr {[info exists ::env(TECH_SETUP)] ? $::env(TECH_SETUP) : "build/tech/setup.tcl"}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$block_dir/net_cap_correlation.rpt"}]
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set min_length_um 30.0
 set tolerance 0.10
 set required_share 0.90
@@ -13,31 +12,12 @@ set required_found 0.95
 # Wire capacitance of each routed signal and clock net over 30 um, coupling
 # counted in full and pin loads left out. The estimate judged is the global
 # route stage's: its global routes priced GCell by GCell from the kit's
-# extraction rules (flow/lib/net_estimate.tcl), made on the stage's own
-# database in a session of its own and matched to the final nets by name. A
+# extraction rules (flow/lib/net_estimate.tcl), as the stage wrote them to
+# 5_1_grt.spef for its own report, matched to the final nets by name. A
 # net counts under the layer that holds most of its routed length. Beside it
 # stand, without deciding, the set-up's per-layer RC on the final database's
 # global routes and on its placement, the routed wires' own lengths at that
 # RC, the coupling share of the extracted capacitance, and the short nets.
-
-# GLOBAL ROUTE STAGE ESTIMATE
-if {[info exists ::env(NET_ESTIMATE_SPEF)]} {
-  if {[catch {
-    source $setup
-    source flow/lib/net_estimate.tcl
-    foreach lib [concat $tech_libraries(SS) $tech_macro_libraries] {
-      read_liberty $lib
-    }
-    read_db $grt_odb
-    set rc_script [file join [file dirname $setup] [file tail $tech_rc_script]]
-    source $rc_script
-    estimate_net_parasitics $tech_platform_dir/rcx_patterns.rules $rc_script $::env(NET_ESTIMATE_SPEF)
-  } message]} {
-    puts "FAIL net capacitance correlation: global route estimate: $message"
-    exit 1
-  }
-  exit 0
-}
 
 proc wire_caps {} {
   set caps {}
@@ -100,20 +80,10 @@ proc spef_coupling {spef wanted} {
 }
 
 if {[catch {
-  foreach path [list $odb $grt_odb $spef $setup] {
+  foreach path [list $odb $grt_spef $spef $setup] {
     if {![file exists $path]} {
       error "no $path"
     }
-  }
-
-  set estimate_spef [file rootname $report_file]_estimate.spef
-  set estimate_log [file rootname $report_file]_estimate.log
-  file delete $estimate_spef
-  set ::env(NET_ESTIMATE_SPEF) $estimate_spef
-  set status [catch {exec timeout 1500 openroad -no_splash -threads $threads -exit [info script] >& $estimate_log}]
-  unset ::env(NET_ESTIMATE_SPEF)
-  if {$status || ![file exists $estimate_spef]} {
-    error "no global route estimate from $grt_odb, see $estimate_log"
   }
 
   source $setup
@@ -198,12 +168,12 @@ if {[catch {
     set scale 1.25
     puts "fault: global route estimate 25% high"
   }
-  dict for {name caps} [spef_coupling $estimate_spef $routed] {
+  dict for {name caps} [spef_coupling $grt_spef $routed] {
     dict set net_estimate $name [sta::capacitance_ui_sta [expr {$scale * ([lindex $caps 0] + [lindex $caps 1])}]]
   }
   set found [dict size $net_estimate]
   if {$found < $required_found * [dict size $routed]} {
-    error "only $found of [dict size $routed] long nets have a global route estimate in $estimate_spef"
+    error "only $found of [dict size $routed] long nets have a global route estimate in $grt_spef"
   }
 } message]} {
   puts "FAIL net capacitance correlation: $message"

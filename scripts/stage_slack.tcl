@@ -43,10 +43,12 @@ if {[catch {
       if {![grt::have_routes]} {
         error "$odb holds no global routes"
       }
-      # The same estimate as the global route stage's own report.
-      source flow/lib/net_estimate.tcl
-      estimate_net_parasitics $tech_platform_dir/rcx_patterns.rules [file join [file dirname $setup] [file tail $tech_rc_script]] \
-        [file join [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : $block_dir}] global_route_estimate.spef]
+      # The estimate that the global route stage wrote for its own report.
+      set grt_spef [file rootname $odb].spef
+      if {![file exists $grt_spef]} {
+        error "no $grt_spef"
+      }
+      read_spef $grt_spef
     }
     routed {
       read_spef $::env(SPEF)
