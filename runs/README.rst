@@ -451,6 +451,26 @@ A record of each run that decided something follows the table.
      - 
      - 0
      - 380 + 5 + 46 hold buffers, every round routed clean; SIGNOFF OPEN, only mutants open, 2 h 41 min in all, see run10.rst
+   * - netcap3
+     - run10's global route and final databases, 6074e64
+     - 8
+     - global route database priced again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - GCell-priced estimate 60.6% of 7,575 long nets within 10% of extracted; see netcap3.rst
+   * - portreg3
+     - run10's placement, scratch tree stage
+     - 8
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port registers at SS -38.0 to +48.4 ps as built, -13.1 to +49.6 ps in the best variant; not adopted, see portreg3.rst
    * - release1
      - fcd282c, fresh clone
      - 8
