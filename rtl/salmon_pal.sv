@@ -25,6 +25,13 @@ module salmon_pal #(
   output logic [15:0]  scan_out
 );
 
+  // SUPPORTED WIDTHS
+  // One palette engine misses the predictor chain's schedule at 13, 15 and
+  // 16 columns, so those widths stop at elaboration.
+  if (COLUMNS < 8 || COLUMNS > 14 || COLUMNS == 13) begin : g_unsupported_columns
+    $fatal(1, "salmon_pal: COLUMNS must be 8 to 12 or 14, the widths at which one palette engine holds the chain schedule");
+  end
+
   // Scan chains are stitched after synthesis.
   assign scan_out = 16'd0;
 
