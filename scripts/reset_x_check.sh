@@ -24,10 +24,7 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [ -f "$cells" ] || fail "no ICG cell model at $cells"
-# The locked release 1.0 bench in tb/ names the three engines of release 1.0
-# (u_cluster8, u_cluster16, u_cluster32), so it cannot compile against the
-# single engine. This bench follows it with the derivative's names.
-bench=tests/reset_x/reset_x_tb.sv
+bench=tb/reset_x_tb.sv
 [ -f "$bench" ] || fail "no $bench"
 
 work=${WORK_DIR:-build/reset_x_check}/$mode

@@ -1,7 +1,7 @@
 // Four-state reset check of salmon_pal from an all-unknown start, for Icarus Verilog.
 `timescale 1ns/1ps
 
-`define KNOWN(path) if ($isunknown(path)) unknown_state(`"path`");
+`define KNOWN(path) begin checked_items++; if ($isunknown(path)) unknown_state(`"path`"); end
 
 module reset_x_tb;
 
@@ -10,7 +10,7 @@ module reset_x_tb;
   localparam real REG_PHASE    = 3.37;
   localparam int  CORE_MINIMUM = 16;    // core_clk edges with rst_core_n low
   localparam int  REG_MINIMUM  = 4;     // reg_clk edges with rst_core_n low
-  localparam int  GATES        = 9;
+  localparam int  GATES        = 7;
   localparam int  FIRST_WORD   = 1264;
   localparam int  LAST_WORD    = 1800;
   localparam logic [7:0] TAG   = 8'h5A;
@@ -65,10 +65,12 @@ module reset_x_tb;
   // ERRORS
   int errors;
   int unknown_count;
+  int checked_items;
 
   initial begin
     errors = 0;
     unknown_count = 0;
+    checked_items = 0;
   end
 
   function automatic void fail(string text);
@@ -119,15 +121,13 @@ module reset_x_tb;
   int               open_cycles [GATES];
   int               reset_cycles;
 
-  assign gated[0] = dut.u_cluster8.u_clock_gate.gated_clk;
-  assign gated[1] = dut.u_cluster16.u_clock_gate.gated_clk;
-  assign gated[2] = dut.u_cluster32.u_clock_gate.gated_clk;
-  assign gated[3] = dut.u_predictor.u_clock_gate.gated_clk;
-  assign gated[4] = dut.u_act_cost.u_clock_gate.gated_clk;
-  assign gated[5] = dut.u_act_cost.u_first_gate.gated_clk;
-  assign gated[6] = dut.u_act_cost.u_early_gate.gated_clk;
-  assign gated[7] = dut.u_act_cost.u_late_gate.gated_clk;
-  assign gated[8] = dut.u_east.u_clock_gate.gated_clk;
+  assign gated[0] = dut.u_cluster.u_clock_gate.gated_clk;
+  assign gated[1] = dut.u_predictor.u_clock_gate.gated_clk;
+  assign gated[2] = dut.u_act_cost.u_clock_gate.gated_clk;
+  assign gated[3] = dut.u_act_cost.u_first_gate.gated_clk;
+  assign gated[4] = dut.u_act_cost.u_early_gate.gated_clk;
+  assign gated[5] = dut.u_act_cost.u_late_gate.gated_clk;
+  assign gated[6] = dut.u_east.u_clock_gate.gated_clk;
 
   initial begin
     reset_cycles = 0;
@@ -205,29 +205,77 @@ module reset_x_tb;
     end
   end
 
-  // STATE BEHIND THE GATES
+  // CONTROL STATE
+  // The engine's node statistics (entry_count, run_total, escape_total,
+  // last_symbol) and previous_base have no reset and stay unknown until the
+  // first node, whose first group starts them afresh, so they are not judged.
   task automatic check_state();
-    `KNOWN(dut.u_cluster8.stage1_valid)
-    `KNOWN(dut.u_cluster8.stage2_valid)
-    `KNOWN(dut.u_cluster8.out_valid)
-    `KNOWN(dut.u_cluster8.node_done)
-    `KNOWN(dut.u_cluster8.base_size)
-    `KNOWN(dut.u_cluster8.base_free)
-    `KNOWN(dut.u_cluster8.room)
-    `KNOWN(dut.u_cluster16.stage1_valid)
-    `KNOWN(dut.u_cluster16.stage2_valid)
-    `KNOWN(dut.u_cluster16.out_valid)
-    `KNOWN(dut.u_cluster16.node_done)
-    `KNOWN(dut.u_cluster16.base_size)
-    `KNOWN(dut.u_cluster16.base_free)
-    `KNOWN(dut.u_cluster16.room)
-    `KNOWN(dut.u_cluster32.stage1_valid)
-    `KNOWN(dut.u_cluster32.stage2_valid)
-    `KNOWN(dut.u_cluster32.out_valid)
-    `KNOWN(dut.u_cluster32.node_done)
-    `KNOWN(dut.u_cluster32.base_size)
-    `KNOWN(dut.u_cluster32.base_free)
-    `KNOWN(dut.u_cluster32.room)
+    int first_item;
+    int first_unknown;
+    first_item = checked_items;
+    first_unknown = unknown_count;
+
+    // Palette engine
+    `KNOWN(dut.u_cluster.busy)
+    `KNOWN(dut.u_cluster.stage1_valid)
+    `KNOWN(dut.u_cluster.stage1_first)
+    `KNOWN(dut.u_cluster.stage1_last)
+    `KNOWN(dut.u_cluster.stage1_depth)
+    `KNOWN(dut.u_cluster.stage2_valid)
+    `KNOWN(dut.u_cluster.stage2_first)
+    `KNOWN(dut.u_cluster.stage2_last)
+    `KNOWN(dut.u_cluster.stage2_depth)
+    `KNOWN(dut.u_cluster.base_size)
+    `KNOWN(dut.u_cluster.base_free)
+    `KNOWN(dut.u_cluster.room)
+    `KNOWN(dut.u_cluster.previous_alloc)
+    `KNOWN(dut.u_cluster.out_valid)
+    `KNOWN(dut.u_cluster.out_first)
+    `KNOWN(dut.u_cluster.out_last)
+    `KNOWN(dut.u_cluster.out_depth)
+    `KNOWN(dut.u_cluster.node_done)
+    `KNOWN(dut.u_cluster.node_depth)
+    `KNOWN(dut.u_cluster.node_number)
+    `KNOWN(dut.u_cluster.node_size)
+    `KNOWN(dut.u_cluster.node_runs)
+    `KNOWN(dut.u_cluster.node_escapes)
+
+    // Read-back passes
+    `KNOWN(dut.u_readback.pass16_next)
+    `KNOWN(dut.u_readback.pass32_next)
+    `KNOWN(dut.u_readback.read)
+    `KNOWN(dut.u_readback.read_half)
+    `KNOWN(dut.u_readback.read_depth)
+    `KNOWN(dut.u_readback.read_addr)
+    `KNOWN(dut.u_readback.delay_valid)
+    `KNOWN(dut.u_readback.delay_half)
+    `KNOWN(dut.u_readback.delay_depth)
+    `KNOWN(dut.u_readback.delay_index)
+    `KNOWN(dut.u_readback.group_valid)
+    `KNOWN(dut.u_readback.group_half)
+    `KNOWN(dut.u_readback.group_depth)
+    `KNOWN(dut.u_readback.group_index)
+
+    // Engine input and memory enables of the top
+    `KNOWN(dut.engine_valid)
+    `KNOWN(dut.engine_depth)
+    `KNOWN(dut.index_low_write)
+    `KNOWN(dut.index_high_write)
+    `KNOWN(dut.write_half)
+    `KNOWN(dut.original_write[0])
+    `KNOWN(dut.original_write[1])
+    `KNOWN(dut.original_read[0])
+    `KNOWN(dut.original_read[1])
+    `KNOWN(dut.groups_unwritten)
+
+    // Node drain
+    `KNOWN(dut.u_node_store.u_drain.active)
+    `KNOWN(dut.u_node_store.u_drain.word)
+    `KNOWN(dut.u_node_store.drain_finished)
+    `KNOWN(dut.u_node_store.node_ready)
+    `KNOWN(dut.u_node_store.sram_ce)
+
+    // Predictor
     `KNOWN(dut.u_predictor.engine_state)
     `KNOWN(dut.u_predictor.chain_position)
     `KNOWN(dut.u_predictor.next_full)
@@ -242,6 +290,8 @@ module reset_x_tb;
     `KNOWN(dut.u_predictor.compare_valid)
     `KNOWN(dut.u_predictor.update_valid)
     `KNOWN(dut.u_predictor.clock_enable)
+
+    // ACT cost
     `KNOWN(dut.u_act_cost.stage1_valid)
     `KNOWN(dut.u_act_cost.stage4_valid)
     `KNOWN(dut.u_act_cost.block_ready)
@@ -251,6 +301,8 @@ module reset_x_tb;
     `KNOWN(dut.u_act_cost.satd_valid)
     `KNOWN(dut.u_act_cost.accumulator_rgb)
     `KNOWN(dut.u_act_cost.accumulator_ycgco)
+
+    // East formatter
     `KNOWN(dut.u_east.state)
     `KNOWN(dut.u_east.cycle)
     `KNOWN(dut.u_east.res_rd)
@@ -259,6 +311,9 @@ module reset_x_tb;
     `KNOWN(dut.u_east.east_valid)
     `KNOWN(dut.u_east.east_side)
     `KNOWN(gated)
+
+    $display("reset_x_tb: state check at %0.2f ns, %0d items, %0d unknown",
+             $realtime, checked_items - first_item, unknown_count - first_unknown);
   endtask
 
   // WEST DRIVER
