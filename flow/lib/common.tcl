@@ -8,10 +8,24 @@ proc read_libraries {{corners {SS FF}}} {
   }
 }
 
-# The functional constraints with the stage's setup margin.
-proc read_constraints {stage} {
+# One mode's constraints with the stage's setup margin.
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# so in shift test_mode would leave every register behind the gates
+# unclocked, although sign-off times them, and the tester's mean arrival
+# would be taken over the ungated registers alone. On release1 that put the
+# reference 10.5 ps late at FF. The gates' SE pins are held at 0 instead.
+proc read_constraints {stage {mode func}} {
   set ::flow_setup_margin_ps $::tech_setup_margin_ps($stage)
-  read_sdc constraints/func.sdc
+  if {$mode eq "shift"} {
+    set gate_enables {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *]] {
+      if {[get_property $pin lib_pin_name] eq "SE"} {
+        lappend gate_enables $pin
+      }
+    }
+    set_case_analysis 0 $gate_enables
+  }
+  read_sdc constraints/$mode.sdc
 }
 
 # ASAP7 has one set of extraction rules, so every corner reads the same

@@ -22,20 +22,7 @@ if {[info exists ::env(CTS_SHIFT)]} {
   read_db $block_dir/4_cts_func.odb
   read_libraries
   set ::clock_tree_built 1
-  set ::flow_setup_margin_ps $tech_setup_margin_ps(cts)
-
-  # OpenSTA passes no rising edge through a clock gate whose SE is held at
-  # 1, so test_mode would leave the registers behind the gates unclocked
-  # and move the tester's mean arrival, from which the port budgets count.
-  # The gates' SE pins are held at 0, as in the ECO's shift round.
-  set gate_enables {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *]] {
-    if {[get_property $pin lib_pin_name] eq "SE"} {
-      lappend gate_enables $pin
-    }
-  }
-  set_case_analysis 0 $gate_enables
-  read_sdc constraints/shift.sdc
+  read_constraints cts shift
   source $tech_rc_script
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $tech_dont_use

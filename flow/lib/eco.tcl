@@ -135,30 +135,7 @@ foreach corner $eco_corners {
 # arrivals when it is read. Read before them, the shift round chose its
 # reference 4.5 ps late at FF on release1's final database.
 set ::clock_tree_built 1
-if {$eco_mode eq "shift"} {
-  # OpenSTA passes no rising edge through a clock gate whose SE is held at
-  # 1, so test_mode would leave every register behind the nine gates
-  # unclocked here, although sign-off times them. The tester's mean arrival
-  # was then taken over the 1,911 ungated registers alone, and its reference
-  # sat 10.5 ps late at FF: round 3 read reg_wdata[7] to
-  # u_reg_port.cmd_wdata[7] at +14.3 ps where sign-off read +3.49 ps. The
-  # gates' SE pins are held at 0 instead, so that they pass the clock as in
-  # functional use.
-  set gate_enables {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *]] {
-    if {[get_property $pin lib_pin_name] eq "SE"} {
-      lappend gate_enables $pin
-    }
-  }
-  set_case_analysis 0 $gate_enables
-  set ::flow_setup_margin_ps 0
-  read_sdc constraints/shift.sdc
-} else {
-  # The routed block is timed with sign-off's uncertainty alone. The global
-  # route stage's margin covers only the step from its estimate to the routes.
-  set ::flow_setup_margin_ps 0
-  read_sdc constraints/func.sdc
-}
+read_constraints routed $eco_mode
 
 set before [timing_figures]
 puts "eco: [timing_line {routed, extracted} $before]"
@@ -231,13 +208,23 @@ if {$eco_round > 1} {
   close $channel
   puts $report "routing violations in the input: $input_violations"
 }
+# Signal slew is held to 288 ps, 10% under the kit's 320 ps limit, for
+# every repair of the round. repair_design finds a net from its extracted
+# slew but buffers it against its own Steiner estimate, which reads low on
+# a routed detour: on release1 net13941 (place13941 to _112316_/B2) was
+# found at 312.1 ps and estimated at 300.6 ps, under the 304 ps that a 5%
+# slew margin gave, so it was left alone and reached sign-off at 312.1 ps.
+# Against 288 ps it gets a repeater. The 32 ps cover that estimate's 4% and
+# leave about 20 ps over the round's own reroutes.
+set eco_slew_goal_ps 288
+
 # A round also repairs when a load is over the slew goal. Release11b's round
 # 2 kept its input with two loads at 335 and 308 ps.
 set slow_load_count 0
-dict for {net loads} [slow_loads_ps 288] {
+dict for {net loads} [slow_loads_ps $eco_slew_goal_ps] {
   incr slow_load_count [llength $loads]
 }
-puts $report "loads over the 288 ps slew goal: $slow_load_count"
+puts $report "loads over the $eco_slew_goal_ps ps slew goal: $slow_load_count"
 if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_goal_ps && !$input_violations && !$slow_load_count} {
   puts $report "round $eco_round: no setup, hold or slew miss left, the database is kept"
   close $report
@@ -255,17 +242,9 @@ if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_goal_ps && !$inp
 # parasitics.
 set original [placement_state]
 
-# Signal slew is held to 288 ps, 10% under the kit's 320 ps limit, for
-# every repair of the round. repair_design finds a net from its extracted
-# slew but buffers it against its own Steiner estimate, which reads low on
-# a routed detour: on release1 net13941 (place13941 to _112316_/B2) was
-# found at 312.1 ps and estimated at 300.6 ps, under the 304 ps that a 5%
-# slew margin gave, so it was left alone and reached sign-off at 312.1 ps.
-# Against 288 ps it gets a repeater. The 32 ps cover that estimate's 4% and
-# leave about 20 ps over the round's own reroutes. Capacitance is repaired
-# with 5% to spare and setup with 3 ps, so that the sign-off reading does
-# not fall on the limit (run7 left setup 0.7 ps short).
-set_max_transition 288 [current_design]
+# Capacitance is repaired with 5% to spare and setup with 3 ps, so that the
+# sign-off reading does not fall on the limit (run7 left setup 0.7 ps short).
+set_max_transition $eco_slew_goal_ps [current_design]
 global_route -start_incremental
 repair_design -cap_margin 5
 
@@ -278,7 +257,7 @@ repair_design -cap_margin 5
 # along the line from its driver. Nets that repair_design changed have lost
 # their extracted parasitics and read low here, so only those it left alone
 # are taken.
-set slow_loads [slow_loads_ps 288]
+set slow_loads [slow_loads_ps $eco_slew_goal_ps]
 set units [$block getDbUnitsPerMicron]
 set slew_buffers 0
 dict for {net loads} $slow_loads {

@@ -14,20 +14,7 @@ if {[info exists ::env(FINISH_MODE)]} {
     read_spef -corner $corner $block_dir/6_final.spef
   }
   set ::clock_tree_built 1
-
-  # In shift the clock gates' SE pins are held at 0, as in the ECO's shift
-  # round, so that the port budgets count from the mean arrival over every
-  # register. With SE at 1 OpenSTA leaves the gated registers unclocked.
-  if {$mode eq "shift"} {
-    set gate_enables {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *]] {
-      if {[get_property $pin lib_pin_name] eq "SE"} {
-        lappend gate_enables $pin
-      }
-    }
-    set_case_analysis 0 $gate_enables
-  }
-  read_sdc constraints/$mode.sdc
+  read_constraints routed $mode
   write_sdc -no_timestamp $block_dir/${top}_$mode.sdc
   exit
 }
@@ -45,7 +32,7 @@ if {[info exists ::env(FINISH_CORNER)]} {
   rename set_driving_cell kit_set_driving_cell
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_constraints routed
   read_spef $block_dir/6_final.spef
   set_clock_latency -source 0 [all_clocks]
   set view $block_dir/${top}_$corner.lib
@@ -75,8 +62,7 @@ if {[info exists ::env(FINISH_CORNER)]} {
 read_db $block_dir/5_5_eco.odb
 read_libraries {FF SS}
 set ::clock_tree_built 1
-set ::flow_setup_margin_ps 0
-read_sdc constraints/func.sdc
+read_constraints routed
 source $tech_rc_script
 set block [ord::get_db_block]
 set start_time [clock seconds]

@@ -257,5 +257,7 @@ puts $channel "# global route: the median of the 500 worst endpoints read 4.2 ps
 puts $channel "# on release1 and 3.9 ps optimistic on release11b at no margin; 10 ps puts"
 puts $channel "# both on the pessimistic side, by about 6 and 14 ps."
 puts $channel [list set tech_setup_margin_ps(global_route) 10]
+puts $channel "# routed: extracted parasitics, so sign-off's uncertainty alone"
+puts $channel [list set tech_setup_margin_ps(routed) 0]
 close $channel
 puts "wrote $out_dir/setup.tcl and $rc_script"
