@@ -199,3 +199,24 @@ repository, so they are reasons in the table and not tests. A row with
      - no fault
      - ``west_stage`` resets the counter to 2,047 and holds it there. The first header after a reset is accepted whatever its timing.
      - ``test=reg_access``: 19 us after power-up without a header, with the east checker armed. ``test=reg_reset``: about 11,600 cycles without a header after CU 19 of ``palette``, with no east word. ``test=core_reset`` plays ``after_reset`` after every cut.
+
+After derivative 1.1
+--------------------
+
+The derivative's build was read once more against its own measured chain
+timing. The row below is the one fault found, with its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+   * - E1
+     - ``salmon_pal`` at ``COLUMNS`` = 13, 15 or 16. The parameter accepted 8 to 16, but the specification's chain timing table shows the single engine ending the chain of palette CU 0x23 at 1,257, 1,275 and 1,258, after ``pal_decide`` needs the 32x32 rate at 1,251. Such a build synthesizes without a message and fails only in simulation, on that CU.
+     - serious at those widths, none at the chosen 8
+     - ``salmon_pal`` stops elaboration with a message that names the supported widths, 8 to 12 and 14, where the table shows the chain ending by 1,240. The two-engine fallback is not built. The specification, the interface and the README state the supported widths. The requirements accept 8 to 16, so 13, 15 and 16 stay a listed miss against them.
+     - Elaboration by ``read_slang`` of the RTL with ``-G COLUMNS`` at 7, 8, 12, 13, 14, 15, 16 and 17: the message stops 7, 13, 15, 16 and 17, and the others elaborate. Synthesis at 8 gives a netlist byte-identical to release11c's.

@@ -363,9 +363,8 @@ Sign-off and own checks
 reset X check, reset in pass, port registers, hand-off read-back). Only a
 failed own check fails the target.
 
-* The reset X check runs the derivative's own four-state testbench in
-  ``tests/reset_x``. The locked release 1.0 testbench names three engines
-  and does not compile against the single engine.
+* The reset X check runs the four-state testbench ``tb/reset_x_tb.sv`` in
+  Icarus against the RTL.
 * Reset in pass (``scripts/reset_in_pass.sh``) runs a copy of the locked
   testbench in which only the parity cuts of its core reset run are moved,
   into the read-back passes (slot cycles 387 to 908) and into short CUs,

@@ -43,6 +43,11 @@ West and east traffic is valid-only, with no backpressure. The header is
 presented in the same cycle as its CU's first group, or before the first
 group. The register port and the test ports are described below.
 
+The parameter ``COLUMNS`` is 8 in the delivered block. It may be set to 8
+to 12 or 14, and any other value stops elaboration with a message, because
+the single palette engine misses the schedule at 13, 15 and 16. The ports
+are the same at every supported width. PALETTE_CAP and IDENT report it.
+
 Register port
 -------------
 

@@ -11,8 +11,11 @@ sends east either the palette decision with its palettes and indices or the
 residuals of the cheaper color domain.
 
 The block is one flat level, ``salmon_pal``, on ASAP7 at 1.0 GHz, with 11
-SRAM macros. The sizing parameter ``COLUMNS`` (8 to 16) sets the palette
-compare columns and the largest number of colors in a node.
+SRAM macros. The sizing parameter ``COLUMNS`` sets the palette compare
+columns and the largest number of colors in a node. The block is built at
+8 and supports 8 to 12 and 14, the widths at which its one palette engine
+holds the predictor chain's schedule (Predictor chain timing). Other widths
+stop at elaboration.
 
 This is derivative 1.1. It keeps the function, ports, slot and latency of
 release 1.0 (fcd282c), and replaces release 1.0's three palette engines,
@@ -412,9 +415,10 @@ The palette CU 0x23 has sixteen 8x8 leaves, each on a full predictor with
 ``COLUMNS - 6`` new colors, and takes 42 to 45 cycles a node. The single
 engine therefore holds the schedule at ``COLUMNS`` = 8, the chosen width,
 with 18 cycles to spare, and at 9 to 12 and 14, but not at 13, 15 or 16.
-A build at those widths would need the fallback of two engines, one for
-depth 8 and one for depth 16 in line, with depth 32 read back after the
-ingest window.
+``salmon_pal`` stops elaboration at those widths and outside 8 to 16, with a
+message that names the supported widths. A build at 13, 15 or 16 would need
+the fallback of two engines, one for depth 8 and one for depth 16 in line,
+with depth 32 read back after the ingest window, which is not built.
 
 Protocol errors
 ---------------
