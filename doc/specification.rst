@@ -1545,3 +1545,8 @@ release11, whose RTL is that of commit 81cb55a. From then on a change to the fil
 under ``rtl/`` or ``macros/`` or to the file list needs a reason from a
 report, a review or a failing test, named in its commit and in the run
 records.
+
+One change has been made under that freeze. Commit b30fc37 adds the
+elaboration stop for unsupported ``COLUMNS`` widths to ``salmon_pal``, for
+review row E1 (After derivative 1.1). It adds no logic, and synthesis at
+``COLUMNS`` = 8 gives a netlist byte-identical to release11c's.
