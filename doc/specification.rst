@@ -490,7 +490,9 @@ Memories
 
 All 11 macros are single-port, with one access a cycle. Each wrapper
 registers the macro output, so a read issued in cycle ``k`` gives its word
-in cycle ``k+2``.
+in cycle ``k+2``. The registered output changes only then, and holds its
+word through writes, idle cycles and a core reset until the next read
+replaces it.
 
 =================  ===================  =====  ===============================
 role               macro                count  use
@@ -564,7 +566,7 @@ Owners by cycle:
   previous CU's escape phase up to cycle 260 at the latest, is written by
   the depth-16 pass from 392 to 647 and read by the depth-32 pass from 648
   to 903.
-* Residuals: written at ingest; read in cycles 1,263 to 1,518 in residual
+* Residuals: written at ingest; read in cycles 1,260 to 1,515 in residual
   mode, before the next CU's first write.
 * Index store: the low macro is written by the depth-16 pass from 392 to
   647 and the high macro by the depth-32 pass from 653 to 908. Both are

@@ -72,6 +72,8 @@ run_check reset_x_check "reset X check" WORK_DIR="$work/reset_x_check" \
   timeout $time_limit scripts/reset_x_check.sh $fault_option
 run_check reset_in_pass "reset in pass" WORK_DIR="$work/reset_in_pass" \
   timeout $time_limit scripts/reset_in_pass.sh $fault_option
+run_check memory_plan "memory plan" WORK_DIR="$work/memory_plan" \
+  timeout $time_limit scripts/memory_plan_check.sh $fault_option
 run_check port_registers "port registers" WORK_DIR="$work/port_registers" \
   timeout $time_limit tclsh scripts/port_registers.tcl
 run_check handoff_readback "hand-off read-back" WORK_DIR="$work/handoff_readback" REPORT="$work/handoff_readback.rpt" \
