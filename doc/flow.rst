@@ -20,8 +20,13 @@ called for, and tree11 compares tree variants on the placement of
 release11b's first attempt. Release11c is the derivative's release run. Its
 clone began at 5fd2e53, with the 10 ps global route margin, and moved to
 c3aced0 before the clock tree. Its synthesis, placement and clock tree
-databases are identical to release11b's. The changes that release1 was
-the first to run are listed at the end.
+databases are identical to release11b's. Release12 is the release run of
+1.2, in a fresh clone that ran the stages up to the last ECO round at
+5ada647 and the finish stage, sign-off and own checks at 2353ace. Its
+databases from the floorplan to the final database are byte-identical to
+release11c's, so the flow's cleanups for 1.2 (the routed stage's margin in
+the set-up, one procedure for each mode's constraints) changed no result.
+The changes that release1 was the first to run are listed at the end.
 
 Technology set-up
 -----------------
@@ -435,6 +440,7 @@ setup, floorplan          80 ps    no wires and unbuffered nets, about a fifth o
 setup, placement          50 ps    wire estimates and ideal clocks, set on release1 and release11
 setup, clock tree         15 ps    propagated clocks on wire estimates without detours
 setup, global route       10 ps    set on release1 and release11b
+setup, routed             0 ps     extracted parasitics, as sign-off times them
 setup, ECO repair         3 ps     run7's ECO left setup 0.7 ps short at sign-off
 slew, ECO repair          288 ps   the repair's estimate read release1's 312.1 ps net at 300.6 ps
 capacitance, ECO repair   5%       the reading of sign-off's own extraction must not meet the limit
@@ -459,9 +465,12 @@ of the 500 worst endpoints read 4.2 ps pessimistic on release1 and 3.9 ps
 optimistic on release11b, and a 10 ps margin moves them to about 14 and
 6 ps pessimistic. Release11c, the first routed run with both margins, read
 its placed WNS 32.0 ps and its global route median 9.4 ps pessimistic.
-The ECO rounds and the finish time the routed block with the SDC's 30 ps
-alone, as sign-off does, so the ECO's 3 ps setup repair margin and the
-setup miss that makes round 2 repair count from sign-off's slack.
+The ECO rounds and the finish read the routed stage's entry, no margin,
+and time the routed block with the SDC's 30 ps alone, as sign-off does,
+so the ECO's 3 ps setup repair margin and the setup miss that makes round
+2 repair count from sign-off's slack. Every stage reads its constraints
+through one procedure of ``common.tcl``, which takes the stage's margin
+from the set-up and, in shift, holds the clock gates' SE pins at 0.
 
 The ECO repairs hold to 7 ps for its 5 ps goal because a round's own
 routes change the coupling beside them (run10's

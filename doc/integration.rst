@@ -5,8 +5,9 @@ Salmon-PAL is the palette and ACT mode-decision engine of the encode pipe.
 One copy sits in each pipe, between the prediction stage on its west edge
 and the transform and entropy stage on its east edge. It is one flat hard
 block on ASAP7, 258.12 x 129.06 um, with two asynchronous clocks, 11 SRAM
-macros and its own power mesh up to M9. This is derivative 1.1, which has
-one palette engine where release 1.0 had three, on a die 20.5% smaller.
+macros and its own power mesh up to M9. This is release 1.2 (commit
+2353ace), derivative 1.1's design, which has one palette engine where
+release 1.0 had three, on a die 20.5% smaller.
 These notes give the views that the chip receives, what the chip must
 provide and what it can rely on.
 The ports and the register map are in the Salmon-PAL interface, and the
@@ -18,8 +19,12 @@ and their read-back, its sign-off and its own checks. The clone began at
 commit 5fd2e53 and moved to c3aced0 before the clock tree, so its tree,
 routing, ECO rounds, finish, hand-off and sign-off ran at c3aced0. Its
 synthesis, placement and clock tree databases are identical to those of
-release11b, the run before it. One check that was made only on release
-1.0's run10 (commit 232a2ac) is marked run10.
+release11b, the run before it. Release12, the release run of 1.2 at
+2353ace, rebuilt release11c's databases byte for byte from the floorplan
+to the final database, and wrote the same netlist, DEF, LEF, Liberty views
+and SDC files, and GDS with the same geometry, so every release11c figure
+here holds for release 1.2. One check that was made only on release 1.0's
+run10 (commit 232a2ac) is marked run10.
 
 Hand-off views
 --------------
