@@ -531,6 +531,16 @@ A record of each run that decided something follows the table.
      - 0
      - 0
      - 63,479 cells, 33,313 um2 die; SIGNOFF OPEN with 27 passed, the lock among them, only mutants open; own checks 8 of 9 (net capacitance 56.3%); 2 h 4 min, see release11c.rst
+   * - release12
+     - 5ada647 to 2353ace, fresh clone; the release run of 1.2
+     - 8
+     - synthesis to sign-off
+     - +8.95 (sign-off)
+     - 0
+     - +7.17 (sign-off, FF)
+     - 0
+     - 0
+     - databases byte-identical to release11c's; SIGNOFF OPEN with 27 passed, only mutants open (23 of 30); ``--release`` SIGNOFF FAIL on mutants alone; own checks 9 of 10 (net capacitance 56.3%); 1 h 56 min; see release12.rst
 
 Records
 -------
@@ -578,3 +588,7 @@ Records
 * ``release11c.rst``: the release run of 1.1 with the 10 ps global route
   margin; every check that release 1.0 passed passes, and the port
   registers too.
+* ``release12.rst``: the release run of 1.2 rebuilds release11c's databases
+  byte for byte after the flow's cleanups; the memory plan check catches
+  six of the nine mutant survivors on the RTL, but cannot count in
+  sign-off.
