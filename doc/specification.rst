@@ -567,7 +567,9 @@ Owners by cycle:
   the depth-16 pass from 392 to 647 and read by the depth-32 pass from 648
   to 903.
 * Residuals: written at ingest; read in cycles 1,260 to 1,515 in residual
-  mode, before the next CU's first write.
+  mode, before the next CU's first write. Both macros are read, word ``g``
+  in cycle ``1,260 + g``, and the east formatter sends the chosen domain's
+  word.
 * Index store: the low macro is written by the depth-16 pass from 392 to
   647 and the high macro by the depth-32 pass from 653 to 908. Both are
   read once, straight through, from cycle 1,257 in palette mode, before
