@@ -124,6 +124,14 @@ checker cannot count in sign-off. The design check failed that trial's
 bench on its binds ("bench/inside", 9 places where the bench reaches
 inside the design), and the mutant runs simulate a flattened netlist in
 which the wrappers have no instance, so 5, 21 and 108 stay alive there.
+The design check's line, from a scratch clone at 2353ace with the checker
+copied into ``tb/`` and listed in ``design.json``:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 4 s
+           fail bench/inside: 9 places where the bench reaches inside the design: tb/salmon_pal_memory_check.sv:1051 bind salmon_pal, tb/salmon_pal_memory_check.sv:1062 bind fakeram_256x128, ...
+
 It runs as the own check ``scripts/memory_plan_check.sh``, on the RTL:
 
 .. code-block:: text
