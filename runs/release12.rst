@@ -124,7 +124,7 @@ checker cannot count in sign-off. The design check failed that trial's
 bench on its binds ("bench/inside", 9 places where the bench reaches
 inside the design), and the mutant runs simulate a flattened netlist in
 which the wrappers have no instance, so 5, 21 and 108 stay alive there.
-The design check's line, from a scratch clone at 2353ace with the checker
+The design check's line, from a scratch clone after 2353ace (same RTL and bench) with the checker
 copied into ``tb/`` and listed in ``design.json``:
 
 .. code-block:: text
