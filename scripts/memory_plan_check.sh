@@ -3,6 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
+source scripts/bench_build.sh
 
 fail() {
   echo "FAIL memory plan: $1"
@@ -65,19 +66,9 @@ for file in $bench_files; do
 done
 
 # BUILD
-# The sign-off bench's Verilator options, with the checker bound into the
-# top, the macro models and the SRAM wrappers. The C++ is built at -O0,
-# because the bench's largest file takes over five minutes at -O1.
+# The checker binds into the top, the macro models and the SRAM wrappers.
 # shellcheck disable=SC2086
-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  --cc --main --exe --output-groups 4 --output-split-cfuncs 1000 --Mdir "$work/obj" --prefix Vbench -o bench \
-  --top-module "$bench_top" tests/probes/icg_cell.sv macros/*.v "${sources[@]}" $bench_files "$checker" \
-  > "$work/build.log" 2>&1 \
-  || { grep -m 10 '%Error' "$work/build.log"; fail "verilator failed, see $work/build.log"; }
-make -s -C "$work/obj" -f Vbench.mk -j "${THREADS:-4}" OPT_FAST=-O0 OPT_GLOBAL=-O0 >> "$work/build.log" 2>&1 \
-  || { grep -m 10 -i 'error' "$work/build.log"; fail "C++ build failed, see $work/build.log"; }
-[ -x "$work/obj/bench" ] || fail "no bench binary in $work/obj"
+build_bench "$work" --top-module "$bench_top" tests/probes/icg_cell.sv macros/*.v "${sources[@]}" $bench_files "$checker"
 
 # RUNS
 # Every run of the bench, as sign-off gives them, several at a time.

@@ -3,6 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
+source scripts/bench_build.sh
 
 fail() {
   echo "FAIL reset in pass: $1"
@@ -92,18 +93,9 @@ diff "$bench" "$work/salmon_pal_tb.sv" > "$work/bench.diff"
 [ "$(grep -c '^[<>]' "$work/bench.diff")" -eq $((old_cuts + new_cuts)) ] || fail "the copy of $bench differs beyond its cuts, see $work/bench.diff"
 
 # BUILD
-# The sign-off bench's Verilator options, with the monitor as a second top.
-# The C++ is built at -O0, because the bench's largest file takes over five
-# minutes at -O1, and the run then takes about ten seconds.
-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-  -Wno-ZERODLY -Wno-MULTITOP -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  --cc --main --exe --output-groups 4 --output-split-cfuncs 1000 --Mdir "$work/obj" --prefix Vbench -o bench \
-  tests/probes/icg_cell.sv macros/*.v "${sources[@]}" tb/salmon_pal_east_check.sv "$work/salmon_pal_tb.sv" \
-  tests/probes/reset_monitor.sv > "$work/build.log" 2>&1 \
-  || { grep -m 10 '%Error' "$work/build.log"; fail "verilator failed, see $work/build.log"; }
-make -s -C "$work/obj" -f Vbench.mk -j "${THREADS:-4}" OPT_FAST=-O0 OPT_GLOBAL=-O0 >> "$work/build.log" 2>&1 \
-  || { grep -m 10 -i 'error' "$work/build.log"; fail "C++ build failed, see $work/build.log"; }
-[ -x "$work/obj/bench" ] || fail "no bench binary in $work/obj"
+# The monitor is a second top.
+build_bench "$work" tests/probes/icg_cell.sv macros/*.v "${sources[@]}" tb/salmon_pal_east_check.sv \
+  "$work/salmon_pal_tb.sv" tests/probes/reset_monitor.sv
 
 # RUN
 log=$work/core_reset.log
