@@ -37,7 +37,9 @@ checks passed and mutants the only failed one.
 The clone ran the stages up to the last ECO round at 5ada647 and moved to
 2353ace before the finish stage. No file that those stages read differs
 between the two commits, and at 2353ace `make finish` and `make handoff`
-ran no stage. Later commits change only documents and run records.
+ran no stage. Later commits change documents and run records, and give
+the reset-in-pass and memory plan checks one shared Verilator build
+(d8727fa), after which both gave the same results as in release12.
 
 What is closed, from release12: timing in both modes at SS, TT and FF
 (setup +8.95 ps in func at SS, hold +7.17 ps at FF), clock slew
