@@ -75,7 +75,7 @@ $(BLOCK_DIR)/1_synth.v: $(STAMPS)/synth
 floorplan: $(BLOCK_DIR)/2_floorplan.odb
 
 FLOORPLAN_INPUTS = $(BLOCK_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/common.tcl \
-  $(wildcard flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl) flow/$(BLOCK)/setup.tcl \
+  $(wildcard flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/units.tcl) flow/$(BLOCK)/setup.tcl \
   $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(CONSTRAINTS)
 
 $(STAMPS)/floorplan: $(BLOCK_DIR)/1_synth.v FORCE

@@ -136,7 +136,7 @@ dict for {bus bits} $buses {
 # Every macro is fixed, unrotated and flush with the north or south core edge
 # (directly or through the macros stacked on it), keeps a halo, and has a soft blockage in front of its pins. Its pins face a
 # channel of at least 14 um, so that they face logic rather than another
-# macro, and the west field holds no macro.
+# macro, and no macro stands west of the engine field's east edge.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -153,7 +153,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 set channel [expr {round(14.0 * [$block getDbUnitsPerMicron])}]
-set west_field [expr {[$core xMin] + round(0.30 * [$core dx])}]
+set engine_field [odb::dbStringProperty_find $block engine_field]
+if {$engine_field eq "NULL"} {
+  fail macros "the database records no engine field"
+  set west_field [$core xMin]
+} else {
+  set west_field [expr {round([lindex [$engine_field getValue] 2] * [$block getDbUnitsPerMicron])}]
+}
 
 proc overlaps {x0 y0 x1 y1 box} {
   return [expr {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1}]
@@ -196,7 +202,7 @@ foreach inst $macros {
     fail macros "$name is [$inst getPlacementStatus], not fixed"
   }
   if {[$box xMin] < $west_field} {
-    fail macros "$name stands in the west field"
+    fail macros "$name stands west of the engine field's east edge"
   }
   if {![flush_with $inst north] && ![flush_with $inst south]} {
     fail macros "$name is flush with neither the north nor the south core edge"
@@ -271,6 +277,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ENGINE FIELD
+# The floorplan records the palette engine's field, and placement must keep
+# the engine there. A cell counts as inside when its centre is.
+set engine_share_limit 0.90
+set field [odb::dbStringProperty_find $block engine_field]
+if {$field eq "NULL"} {
+  fail engine "the database records no engine field"
+} else {
+  lassign [$field getValue] field_x0 field_y0 field_x1 field_y1
+  source flow/$::env(BLOCK)/units.tcl
+  set inside 0.0
+  set total 0.0
+  foreach inst [unit_cells $engine_patterns] {
+    if {![$inst isPlaced]} {
+      fail engine "[$inst getName] is not placed"
+      break
+    }
+    set box [$inst getBBox]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set total [expr {$total + $area}]
+    if {$x >= $field_x0 && $x <= $field_x1 && $y >= $field_y0 && $y <= $field_y1} {
+      set inside [expr {$inside + $area}]
+    }
+  }
+  if {$total == 0.0} {
+    fail engine "no cell of the engine found"
+  } else {
+    set share [expr {$inside / $total}]
+    lappend figures [format "engine field x %.2f to %.2f um holds %.1f%% of the engine's cell area" \
+      $field_x0 $field_x1 [expr {100.0 * $share}]]
+    if {$share < $engine_share_limit} {
+      fail engine [format "the engine field holds %.1f%% of the engine's cell area, below %.0f%%" \
+        [expr {100.0 * $share}] [expr {100.0 * $engine_share_limit}]]
+    }
+  }
+}
+
 # ROUTING LAYERS
 # Signals and clocks use M1 to M7 in the flow's settings, and no signal net
 # has a special wire on M8 or M9, which carry the supply mesh. The placed
@@ -324,4 +369,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "FLOORPLAN PASS [$block getName]: outline, utilization, pins, macros, keep-outs and layers"
+puts "FLOORPLAN PASS [$block getName]: outline, utilization, pins, macros, keep-outs, engine field and layers"

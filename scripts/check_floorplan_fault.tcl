@@ -60,8 +60,20 @@ foreach inst [$block getInsts] {
 }
 incr caught [expect_failure $db macro_orientation {faces .* across less than 14 um, not logic}]
 
-if {$caught != 2} {
-  puts "FAULT TEST FAIL: [expr {2 - $caught}] of 2 faults missed"
+# The engine's cells moved into the east strip
+read_db $block_dir/3_place.odb
+source flow/$::env(BLOCK)/units.tcl
+set db [faulty_copy]
+set block [[$db getChip] getBlock]
+set east_x [expr {[[$block getCoreArea] xMax] - 2000}]
+foreach inst [unit_cells $engine_patterns] {
+  set copy [$block findInst [$inst getName]]
+  $copy setLocation $east_x [lindex [$copy getLocation] 1]
+}
+incr caught [expect_failure $db engine_outside {the engine field holds .* of the engine's cell area}]
+
+if {$caught != 3} {
+  puts "FAULT TEST FAIL: [expr {3 - $caught}] of 3 faults missed"
   exit 1
 }
-puts "FAULT TEST PASS: the floorplan check failed on both faulty layouts"
+puts "FAULT TEST PASS: the floorplan check failed on all three faulty layouts"

@@ -140,39 +140,77 @@ proc macro_height {name} {
   return [microns [[[[ord::get_db_block] findInst $name] getMaster] getHeight]]
 }
 
-# MACRO COLUMNS
-# Data flows west to east. The west field holds the input stage, act_cost,
-# the predictor and the decision logic, and has no macros. The macros stand
-# in columns whose pins face shared channels, and back to back columns abut.
-# Each column lists its macros from the north edge down and from the south
-# edge up. A pair stands side by side, each macro facing away from the other.
+# UNITS
+# Fields are sized for the cells of the units that they hold.
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+source flow/$::env(BLOCK)/units.tcl
+set unit_patterns [list \
+  engine $engine_patterns \
+  east {u_east.*} \
+  act_cost {u_act_cost.*} \
+  west_stage {u_west.*} \
+  predictor {u_predictor.*} \
+  node_store {u_node_store.*} \
+  decide {u_decide.*} \
+  registers {u_reg_file.* u_reg_port.*}]
+set unit_cells [dict create]
+set unit_area [dict create]
+foreach {unit patterns} $unit_patterns {
+  dict set unit_cells $unit [lmap inst [unit_cells $patterns] {
+    if {[[$inst getMaster] isBlock]} continue
+    set inst
+  }]
+}
+set others {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $claimed [$inst getName]]} continue
+  lappend others $inst
+}
+dict set unit_cells others $others
+dict for {unit cells} $unit_cells {
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + [cell_area $inst]}]
+  }
+  if {$area == 0.0} {
+    error "floorplan: no cells of $unit found"
+  }
+  dict set unit_area $unit $area
+}
+
+# LAYOUT
+# Data flows west to east, and the layout lists fields and macro columns in
+# that order. A field names the units that it holds. A column lists its
+# macros from the north edge down and from the south edge up, and the side
+# its pins face. A pair stands side by side, each macro facing away from
+# the other. Back to back columns abut, and a field between two columns is
+# the channel that their pins share.
 #
-# The large macros stand flush with the south edge under a row of predictor
-# banks along the north edge, one bank above each large macro, and a fifth
-# column holds the node store over the index pair. The residuals come first,
-# since act_cost in the west field writes them, then the originals. The
-# channel between the originals and the index column is the palette
-# engine's field, because the engine reads and writes the originals and
-# writes the index and node stores in its read-back passes. Each column
-# leaves a corridor between its bank and its large macro, through which the
-# nets between the west field and the east cross on M2 and M4.
-#
-# Timing-driven global placement moves the engine back into the west field
-# beside act_cost, both when it starts from its own initial placement and
-# when the engine is seated in its field (below), and fills the field with
-# the predictor, the decision and the east formatter, which use the node and
-# index stores. The field is still sized from the engine, because the
-# seated start gave the shortest wires and no overflow of the tries.
-set columns [list \
-  [list west [list [lrange $banks 0 0]] [list [lrange $residuals 0 0]]] \
-  [list east [list [lrange $banks 1 1]] [list [lrange $residuals 1 1]]] \
-  [list west [list [lrange $banks 2 2]] [list [lrange $originals 0 0]]] \
-  [list east [list [lrange $banks 3 3]] [list [lrange $originals 1 1]]] \
-  [list west [list $node_store] [list $index_store]]]
+# The palette engine reads and writes the originals in every read-back
+# pass, and its depth 8 runs in line with the pixels from west_stage, so it
+# holds the east end of the west field, in front of the originals' pins.
+# The node store and index column follows the predictor field, where the
+# engine's writes and the predictor's reads meet. act_cost writes the
+# residuals, which stand last, beside the east strip, since east_format
+# reads them.
+set layout [list \
+  [list field west {west_stage registers others engine}] \
+  [list column west [list [lrange $banks 0 0]] [list [lrange $originals 0 0]]] \
+  [list column east [list [lrange $banks 1 1]] [list [lrange $originals 1 1]]] \
+  [list field predictor {predictor decide node_store}] \
+  [list column west [list $node_store] [list $index_store]] \
+  [list field act_cost {act_cost}] \
+  [list column west [list [lrange $banks 2 2]] [list [lrange $residuals 0 0]]] \
+  [list column east [list [lrange $banks 3 3]] [list [lrange $residuals 1 1]]] \
+  [list field east {east}]]
 
 proc column_width {column} {
   set width 0.0
-  foreach entry [concat [lindex $column 1] [lindex $column 2]] {
+  foreach entry [concat [lindex $column 2] [lindex $column 3]] {
     set width [expr {max($width, [macro_width $entry])}]
   }
   return $width
@@ -201,126 +239,91 @@ proc place_entry {entry x y facing} {
 
 proc stack_height {column} {
   set height 0.0
-  foreach entry [concat [lindex $column 1] [lindex $column 2]] {
+  foreach entry [concat [lindex $column 2] [lindex $column 3]] {
     set height [expr {$height + [entry_height $entry]}]
   }
   return $height
 }
 
-foreach column $columns {
-  if {[stack_height $column] > $core_height} {
-    error "floorplan: a column of [stack_height $column] um does not fit the core height of $core_height um"
-  }
-}
-puts "floorplan: [llength $columns] macro columns"
-
-# ENGINE FIELD
-# Sized for the engine's cells at the placement density. Synthesis keeps
-# only the register names, so a unit is its registers and the logic in
-# their fan-in cones, stopping at any other register, a macro or a port. A
-# cell shared by two cones goes to the unit asked for first.
-proc cell_area {inst} {
-  set master [$inst getMaster]
-  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-set claimed [dict create]
-
-proc unit_cells {patterns} {
-  global claimed
-  set cells {}
-  set pending {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $claimed [$inst getName]]} continue
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        dict set claimed [$inst getName] 1
-        lappend pending $inst
-        lappend cells $inst
-        break
-      }
-    }
-  }
-  while {[llength $pending]} {
-    set inst [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if {[$master isBlock] || [$master isSequential] || [dict exists $claimed [$source getName]]} continue
-        dict set claimed [$source getName] 1
-        lappend pending $source
-        lappend cells $source
-      }
-    }
-  }
-  return $cells
-}
-
-set engine_cells [unit_cells {u_cluster.* u_readback.*}]
-set east_cells [unit_cells {u_east.*}]
-set engine_area 0.0
-foreach inst $engine_cells {
-  set engine_area [expr {$engine_area + [cell_area $inst]}]
-}
-if {$engine_area == 0.0 || ![llength $east_cells]} {
-  error "floorplan: no cells of the palette engine or the east formatter found"
-}
-
-# The field also holds the halos and pin channels of the macros on both
-# sides of it. The engine fills 45% of the rest, so that global placement
-# at its density target of 0.55 still has room to spread inside the field.
+# FIELD WIDTHS
+# Each field loses a halo to every column beside it, and the pin channel
+# too where the column's pins face it. A field without units is a pin
+# channel of fixed width. The cells of every other field fill the same
+# share of its free width, and that fill must stay below the placement
+# density so that global placement can spread inside each field.
 set halo 2.0
 set pin_reserve 4.0
-set engine_density 0.45
-set engine_field [expr {$engine_area / $engine_density / $core_height + 2.0 * ($halo + $pin_reserve)}]
-
-# A column facing east opens a channel, which the next column shares when it
-# faces west. A west-facing column behind another gets a channel of its own,
-# while a first column facing west looks onto the west field. The engine
-# field is the channel in front of the last column, and the other channels
-# and the east strip share the width left by the west field, the engine
-# field and the columns.
-set west_field [expr {0.33 * $core_width}]
-set column_widths 0.0
-set channels 1
-set previous field
-foreach column $columns {
-  set facing [lindex $column 0]
-  set column_widths [expr {$column_widths + [column_width $column]}]
-  if {$facing eq "east" && $column ne [lindex $columns end]} {
-    incr channels
+set channel_width 16.0
+set fill_limit 0.50
+set fixed_width 0.0
+set cell_total 0.0
+set count [llength $layout]
+for {set index 0} {$index < $count} {incr index} {
+  set item [lindex $layout $index]
+  if {[lindex $item 0] eq "column"} {
+    if {[stack_height $item] > $core_height} {
+      error "floorplan: a column of [stack_height $item] um does not fit the core height of $core_height um"
+    }
+    set fixed_width [expr {$fixed_width + [column_width $item]}]
+    continue
   }
-  if {$facing eq "west" && $previous eq "west"} {
-    incr channels
+  set reserve_west 0.0
+  set reserve_east 0.0
+  set previous [lindex $layout [expr {$index - 1}]]
+  set next [lindex $layout [expr {$index + 1}]]
+  if {$index > 0} {
+    set reserve_west [expr {$halo + ([lindex $previous 1] eq "east" ? $pin_reserve : 0.0)}]
   }
-  set previous $facing
+  if {$index < $count - 1} {
+    set reserve_east [expr {$halo + ([lindex $next 1] eq "west" ? $pin_reserve : 0.0)}]
+  }
+  set area 0.0
+  foreach unit [lindex $item 2] {
+    set area [expr {$area + [dict get $unit_area $unit]}]
+  }
+  dict set field_reserve [lindex $item 1] [list $reserve_west $reserve_east]
+  dict set field_area [lindex $item 1] $area
+  if {$area == 0.0} {
+    set fixed_width [expr {$fixed_width + $channel_width}]
+  } else {
+    set fixed_width [expr {$fixed_width + $reserve_west + $reserve_east}]
+    set cell_total [expr {$cell_total + $area}]
+  }
 }
-set channel [expr {($core_width - $west_field - $engine_field - $column_widths) / ($channels - 1)}]
-if {$channel < 14.0} {
-  error "floorplan: channels of $channel um are too narrow for tapped rows"
+set fill [expr {$cell_total / (($core_width - $fixed_width) * $core_height)}]
+if {$fill >= $fill_limit} {
+  error [format "floorplan: the fields would be %.0f%% full, above %.0f%%" [expr {100.0 * $fill}] [expr {100.0 * $fill_limit}]]
 }
-puts [format "floorplan: west field %.1f um, engine field %.1f um for %.0f um2 of engine cells, %d channels of %.1f um" \
-  $west_field $engine_field $engine_area [expr {$channels - 1}] $channel]
 
+# COLUMNS AND FIELDS
 # Macros sit on the site grid in x and on the M4 track grid in y, which puts
-# their M4 pins on track.
+# their M4 pins on track. The last field takes what the grid leaves.
 set macro_grid 0.432
 set track_pitch 0.048
-set x [expr {$core_x0 + $west_field}]
-set previous field
+set x $core_x0
 set column_spans {}
-foreach column $columns {
-  lassign $column facing north south
-  if {$facing eq "west" && $previous eq "west"} {
-    set x [expr {$x + $channel}]
+set fields [dict create]
+set open_field ""
+foreach item $layout {
+  if {[lindex $item 0] eq "field"} {
+    set name [lindex $item 1]
+    set area [dict get $field_area $name]
+    if {$area == 0.0} {
+      set width $channel_width
+    } else {
+      set width [expr {$area / $fill / $core_height + [::tcl::mathop::+ {*}[dict get $field_reserve $name]]}]
+    }
+    dict set fields $name [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
+    set open_field $name
+    continue
   }
+  lassign $item kind facing north south
   set x [snap_up $x $macro_grid]
+  if {$open_field ne ""} {
+    dict set fields $open_field [list [lindex [dict get $fields $open_field] 0] $x]
+    set open_field ""
+  }
   set top $core_y1
   foreach entry $north {
     set top [snap_down [expr {$top - [entry_height $entry]}] $track_pitch]
@@ -331,21 +334,18 @@ foreach column $columns {
     place_entry $entry $x $bottom $facing
     set bottom [expr {$bottom + [entry_height $entry]}]
   }
-  if {$bottom > $top} {
-    error "floorplan: column at x $x needs [expr {$bottom - $top}] um more core height"
-  }
-  lappend column_spans [list $x [expr {$x + [column_width $column]}]]
-  set x [expr {$x + [column_width $column]}]
-  if {$facing eq "east"} {
-    if {$column eq [lindex $columns end-1]} {
-      set engine_x0 $x
-      set x [expr {$x + $engine_field}]
-    } else {
-      set x [expr {$x + $channel}]
-    }
-  }
-  set previous $facing
+  lappend column_spans [list $x [expr {$x + [column_width $item]}]]
+  set x [expr {$x + [column_width $item]}]
 }
+dict set fields $open_field [list [lindex [dict get $fields $open_field] 0] $core_x1]
+dict for {name span} $fields {
+  lassign $span x0 x1
+  if {$x1 - $x0 < 14.0} {
+    error [format "floorplan: the %s field of %.1f um is too narrow for tapped rows" $name [expr {$x1 - $x0}]]
+  }
+  puts [format "floorplan: %s field x %.2f to %.2f um (%.1f um)" $name $x0 $x1 [expr {$x1 - $x0}]]
+}
+puts [format "floorplan: %d macro columns, fields %.0f%% full" [llength $column_spans] [expr {100.0 * $fill}]]
 
 # HALOS AND PIN CHANNELS
 # Every macro keeps a 2 um halo free of cells. In front of its pins a soft
@@ -370,17 +370,34 @@ foreach inst [$block getInsts] {
   $reserve setSoft
 }
 
+# ENGINE FIELD
+# The engine's field is the free width of the field that lists it, and its
+# cells are seated at the east end. No placement region holds them: global
+# placement counts every blockage of the core against a region, wherever
+# the blockage lies, and diverges. The floorplan check measures the share
+# that placement keeps in the field, whose box the database records in
+# microns.
+foreach item $layout {
+  if {[lindex $item 0] eq "field" && "engine" in [lindex $item 2]} {
+    set engine_home [lindex $item 1]
+  }
+}
+lassign [dict get $fields $engine_home] field_x0 field_x1
+lassign [dict get $field_reserve $engine_home] reserve_west reserve_east
+set field_x0 [expr {$field_x0 + $reserve_west}]
+set engine_x1 [expr {$field_x1 - $reserve_east}]
+set engine_x0 [expr {max($field_x0, $engine_x1 - [dict get $unit_area engine] / $fill / $core_height)}]
+set engine_field [list $field_x0 $core_y0 $engine_x1 $core_y1]
+odb::dbStringProperty_create $block engine_field [join [lmap value $engine_field {format %.3f $value}]]
+puts [format "floorplan: engine field x %.2f to %.2f um, seats x %.2f to %.2f um for %.0f um2 of cells" \
+  $field_x0 $engine_x1 $engine_x0 $engine_x1 [dict get $unit_area engine]]
+
 # SEED PLACEMENT
 # Global placement starts from these seats instead of its own initial
-# placement. The engine is seated in its field, the east formatter in the
-# east strip and every other cell in the west field, each unit packed in
-# the middle fifth of its field as the initial placement would pack the
-# whole design, and global placement then spreads and moves them freely.
-# From these seats the placed wire length was 401,208 um against 438,157 um
-# from the initial placement, with no overflow in the congestion estimate.
-# The cells stay unplaced, so the power grid check ignores them. Region
-# constraints were not used, because global placement failed with a region
-# beside the macros (GPL-0302 and divergence).
+# placement. Each unit is packed in the middle fifth of its field, the
+# engine at the east end of its field and the other units of that field
+# west of it. The
+# cells stay unplaced, so the power grid check ignores them.
 proc seat_cells {cells x0 x1 y0 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set middle_x [expr {($x0 + $x1) / 2.0}]
@@ -401,28 +418,32 @@ proc seat_cells {cells x0 x1 y0 y1} {
   }
 }
 
-set engine_x0 [expr {$engine_x0 + $halo + $pin_reserve}]
-set engine_x1 [expr {$engine_x0 + $engine_field - 2.0 * ($halo + $pin_reserve)}]
-set east_x0 [expr {$core_x1 - $channel + $halo + $pin_reserve}]
-set other_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $claimed [$inst getName]]} continue
-  lappend other_cells $inst
+foreach item $layout {
+  lassign $item kind name units
+  if {$kind ne "field"} continue
+  lassign [dict get $fields $name] x0 x1
+  lassign [dict get $field_reserve $name] reserve_west reserve_east
+  set x0 [expr {$x0 + $reserve_west}]
+  set x1 [expr {$x1 - $reserve_east}]
+  if {$name eq $engine_home} {
+    set x1 $engine_x0
+  }
+  foreach unit $units {
+    if {$unit eq "engine"} {
+      seat_cells [dict get $unit_cells engine] $engine_x0 $engine_x1 $core_y0 $core_y1
+    } else {
+      seat_cells [dict get $unit_cells $unit] $x0 $x1 $core_y0 $core_y1
+    }
+  }
 }
-seat_cells $engine_cells $engine_x0 $engine_x1 $core_y0 [expr {$core_y1 - 1.0}]
-seat_cells $east_cells $east_x0 [expr {$core_x1 - 1.0}] $core_y0 [expr {$core_y1 - 1.0}]
-seat_cells $other_cells $core_x0 [expr {$core_x0 + $west_field - 1.0}] $core_y0 [expr {$core_y1 - 1.0}]
-puts [format "floorplan: seats for %d engine cells at x %.1f to %.1f um, %d east cells, %d others" \
-  [llength $engine_cells] $engine_x0 $engine_x1 [llength $east_cells] [llength $other_cells]]
 
 # COLUMN GAPS
 # Between the north and south macros of a column, and beside a macro
 # narrower than its column, the placer would put logic in gaps that the nets
-# between the west field and the east macros must cross on M2 and M4 (over
-# a macro only M6 runs east-west). Global routing then overflowed there. A
-# soft blockage over each column's span, halos included, keeps global
-# placement out and leaves the gaps to routing; legalization may still use
-# them for repair buffers.
+# between the fields must cross on M2 and M4 (over a macro only M6 runs
+# east-west). A soft blockage over each column's span, halos included,
+# keeps global placement out and leaves the gaps to routing; legalization
+# may still use them for repair buffers.
 foreach span $column_spans {
   lassign $span x0 x1
   set gap [odb::dbBlockage_create $block \
@@ -483,6 +504,7 @@ proc spread_pins {names edge layers from to} {
 }
 
 set edge_clearance 5.0
+set west_field_x1 [lindex [dict get $fields west] 1]
 spread_pins [port_order {west_hdr_valid west_hdr west_pix_valid west_pix}] west {M4 M6} \
   [expr {$die_height - $edge_clearance}] $edge_clearance
 spread_pins [port_order {east_valid east_side east_data}] east {M4 M6} \
@@ -494,9 +516,9 @@ spread_pins [port_order {east_valid east_side east_data}] east {M4 M6} \
 # the core's flops.
 spread_pins [port_order {reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata \
                          rst_reg_n reg_clk rst_core_n core_clk}] north {M5 M7} \
-  [expr {$core_x0 + 0.15 * $core_width}] [expr {$core_x0 + $west_field - $edge_clearance}]
+  [expr {$core_x0 + 0.15 * $core_width}] [expr {$west_field_x1 - $edge_clearance}]
 spread_pins [port_order {test_mode scan_en scan_in scan_out}] south {M5 M7} \
-  [expr {$core_x0 + 0.10 * $core_width}] [expr {$core_x0 + $west_field - $edge_clearance}]
+  [expr {$core_x0 + 0.10 * $core_width}] [expr {$west_field_x1 - $edge_clearance}]
 
 # TAPS
 # Rows are cut at the macro halos. Macros stand flush with the core edges and
