@@ -234,8 +234,8 @@ PICTURE_DIR ?= $(BLOCK_DIR)/reports
 
 pictures:
 	@mkdir -p $(PICTURE_DIR)
-	$(LAYOUT_IMAGE) --blockages $(BLOCK_DIR)/3_place.odb $(PICTURE_DIR)/3_place.png
-	$(LAYOUT_IMAGE) --clock-tree $(BLOCK_DIR)/6_final.odb $(PICTURE_DIR)/6_final.png
+	$(LAYOUT_IMAGE) --blockages --engine-field $(BLOCK_DIR)/3_place.odb $(PICTURE_DIR)/3_place.png
+	$(LAYOUT_IMAGE) --clock-tree --engine-field $(BLOCK_DIR)/6_final.odb $(PICTURE_DIR)/6_final.png
 
 # GLOBAL PLACEMENT ALONE, FOR CI
 gplace: $(BLOCK_DIR)/3_1_gplace.odb

@@ -27,6 +27,7 @@ HALO = 0x5a5a5a
 BLOCKAGE = 0x8a8a8a
 PIN = 0xffd27f
 DIE = 0xa0a0a0
+FIELD = 0xffffff
 TEXT = 0xf0f0f0
 
 # Release 1.0 has one engine per depth (u_cluster8, u_cluster16, u_cluster32).
@@ -53,6 +54,7 @@ parser.add_argument("--width", type=int, default=1000)
 parser.add_argument("--clock", default="core_clk")
 parser.add_argument("--clock-tree", action="store_true", help="draw the clock's buffers and routed nets on top")
 parser.add_argument("--blockages", action="store_true", help="draw macro halos and placement blockages")
+parser.add_argument("--engine-field", action="store_true", help="outline the engine's field that the floorplan records")
 parser.add_argument("--oversampling", type=int, default=2)
 arguments = parser.parse_args()
 if not os.path.isfile(arguments.database):
@@ -195,6 +197,7 @@ die_shapes = layer("die", DIE, hollow=True)
 pins = layer("pins", PIN)
 clock_shapes = layer("clock cells", CLOCK)
 clock_wires = layer("clock wires", CLOCK)
+field_frames = layer("engine field", FIELD, hollow=True, width=3)
 texts = layer("text", TEXT)
 
 pixel = die.width() / arguments.width
@@ -226,6 +229,13 @@ if arguments.blockages:
         blockages.insert(box(blockage.getBBox()))
 
 die_shapes.insert(die)
+
+if arguments.engine_field:
+    field = odb.dbStringProperty.find(block, "engine_field")
+    if field is None:
+        parser.error("the database records no engine field")
+    x0, y0, x1, y1 = (round(float(value) * block.getDbUnitsPerMicron()) for value in field.getValue().split())
+    field_frames.insert(kdb.Box(x0, y0, x1, y1))
 
 # Pins are drawn as ticks outside the die edge, a few pixels long, so that a
 # 20 nm pin stays visible.
@@ -295,6 +305,8 @@ if len(engines) > 1:
 entries.append(("other", other_shapes))
 if arguments.clock_tree:
     entries.append((arguments.clock + " tree", clock_shapes))
+if arguments.engine_field:
+    entries.append(("engine field", field_frames))
 columns = 6
 column_width = die.width() // columns
 row_height = int(22 * pixel)
