@@ -47,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 finish handoff signoff pictures ci-flow cases test tech FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 finish handoff signoff pictures traffic ci-flow cases test tech FORCE
 
 all: place
 
@@ -243,6 +243,11 @@ gplace: $(BLOCK_DIR)/3_1_gplace.odb
 $(BLOCK_DIR)/3_1_gplace.odb: $(STAMPS)/place
 	@mkdir -p $(LOGS)
 	PLACE_GLOBAL_ONLY=1 $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(LOGS)/3_1_gplace.log
+
+# INTERFACE TRAFFIC
+# Placed length of the nets between the units and the macro groups.
+traffic:
+	STAGE_DB=$(BLOCK_DIR)/3_place.odb $(call openroad_at,$(CHECK_THREADS)) scripts/interface_traffic.tcl 2>&1 | tee $(LOGS)/interface_traffic.log
 
 # CHECKS
 ci-flow: $(BLOCK_DIR)/3_1_gplace.odb

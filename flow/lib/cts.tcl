@@ -333,8 +333,11 @@ proc port_leaf_offsets {port_registers} {
 
 set bound [expr {$port_register_spread_ps - 10}]
 set delay_count 0
+set split_count 0
+set split_leaves {}
 for {set round 0} {$round < 5} {incr round} {
   set changed 0
+  set late_leaves {}
   dict for {leaf offset} [port_leaf_offsets $port_registers] {
     if {abs($offset) <= $bound} continue
     set driver [[[$block findNet $leaf] getFirstOutput] getInst]
@@ -358,11 +361,95 @@ for {set round 0} {$round < 5} {incr round} {
       incr changed
       continue
     }
+    if {$offset > 0 && $index == [llength $clock_tree_buffers] - 1} {
+      if {$leaf ni $split_leaves} {
+        dict lappend late_leaves [[$branch getFirstOutput] getInst] [list $leaf $offset $driver]
+      }
+      continue
+    }
     set index [expr {$offset > 0 ? $index + 1 : $index - 1}]
     if {$index < 0 || $index >= [llength $clock_tree_buffers]} continue
     replace_cell [$driver getName] [lindex $clock_tree_buffers $index]
     puts [format "cts: %s port registers %+.1f ps from the mean, %s now %s" $leaf $offset [$driver getName] [lindex $clock_tree_buffers $index]]
     incr changed
+  }
+
+  # A late leaf that already has the strongest buffer waits on the branch
+  # above it. On the 1.3 floorplan the input port registers at the west
+  # edge came 52 to 61 ps late at SS: the tree put their branch buffer east
+  # of the macro columns, and the clock ran 44 um north, 80 um back west
+  # and 45 um across a repeater's 19 leaves. The late leaves under one
+  # parent are fed instead through new buffers from the ancestor nearest
+  # to them of the two above the parent, each placed halfway between that
+  # ancestor and the centre of its leaves, which adds a load or two to the
+  # ancestor's net. Higher ancestors are not taken, since the path from
+  # them skips the delay that balances the tree's upper levels: a leaf fed
+  # from the repeater at the clock port came 195 ps early.
+  dict for {parent leaves} $late_leaves {
+    set x 0.0
+    set y 0.0
+    foreach entry $leaves {
+      lassign [[lindex $entry 2] getLocation] leaf_x leaf_y
+      set x [expr {$x + $leaf_x / double([llength $leaves])}]
+      set y [expr {$y + $leaf_y / double([llength $leaves])}]
+    }
+    set feed ""
+    set nearest 1e30
+    set ancestor $parent
+    set levels 0
+    while {[[$ancestor getMaster] getName] in $clock_tree_buffers && [incr levels] <= 2} {
+      set input [[$ancestor findITerm A] getNet]
+      if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} break
+      set ancestor [[$input getFirstOutput] getInst]
+      lassign [$ancestor getLocation] ancestor_x ancestor_y
+      set distance [expr {abs($ancestor_x - $x) + abs($ancestor_y - $y)}]
+      if {[[$ancestor getMaster] getName] in $clock_tree_buffers && $distance < $nearest} {
+        set nearest $distance
+        set feed $ancestor
+      }
+    }
+    if {$feed eq ""} continue
+    lassign [$feed getLocation] feed_x feed_y
+
+    # At most six leaves a new buffer, taken in order along the longer side
+    # of their spread, so that no new net is as long and loaded as the one
+    # it replaces.
+    set xs [lmap entry $leaves {lindex [[lindex $entry 2] getLocation] 0}]
+    set ys [lmap entry $leaves {lindex [[lindex $entry 2] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+                    [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+    set ordered [lsort -integer -command [list apply {{axis first second} {
+      expr {[lindex [[lindex $first 2] getLocation] $axis] - [lindex [[lindex $second 2] getLocation] $axis]}
+    }} $axis] $leaves]
+    set groups [expr {int(ceil([llength $ordered] / 6.0))}]
+    set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      set group [lrange $ordered $first [expr {$first + $size - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach entry $group {
+        lassign [[lindex $entry 2] getLocation] leaf_x leaf_y
+        set x [expr {$x + $leaf_x / double([llength $group])}]
+        set y [expr {$y + $leaf_y / double([llength $group])}]
+      }
+      set split [odb::dbInst_create $block [$parent getMaster] clkbuf_port_split_$split_count]
+      set split_net [odb::dbNet_create $block clknet_port_split_$split_count]
+      $split_net setSigType CLOCK
+      $split setLocation [expr {round(($x + $feed_x) / 2.0)}] [expr {round(($y + $feed_y) / 2.0)}]
+      $split setPlacementStatus PLACED
+      [$split findITerm A] connect [[$feed findITerm Y] getNet]
+      [$split findITerm Y] connect $split_net
+      foreach entry $group {
+        lassign $entry leaf offset driver
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $split_net
+        lappend split_leaves $leaf
+        puts [format "cts: %s port registers %+.1f ps from the mean, %s fed through %s from %s" \
+          $leaf $offset [$driver getName] [$split getName] [$feed getName]]
+      }
+      incr split_count
+      incr changed
+    }
   }
   estimate_parasitics -placement
   if {!$changed} break
