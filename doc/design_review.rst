@@ -220,3 +220,83 @@ timing. The row below is the one fault found, with its test.
      - serious at those widths, none at the chosen 8
      - ``salmon_pal`` stops elaboration with a message that names the supported widths, 8 to 12 and 14, where the table shows the chain ending by 1,240. The two-engine fallback is not built. The specification, the interface and the README state the supported widths. The requirements accept 8 to 16, so 13, 15 and 16 stay a listed miss against them.
      - Elaboration by ``read_slang`` of the RTL with ``-G COLUMNS`` at 7, 8, 12, 13, 14, 15, 16 and 17: the message stops 7, 13, 15, 16 and 17, and the others elaborate. Synthesis at 8 gives a netlist byte-identical to release11c's.
+
+Floorplan 1.3
+-------------
+
+Release 1.3 changes the floorplan from the traffic between the units and
+the macros. The requirements and the new Floorplan section went to one
+reviewer with no part in it, who worked the cases below by hand against
+them and the kit's LEF files: the buses across the corridors and over the
+macros on the allowed layers, the pin edge of every macro against its
+users, the fields where they meet, the hold buffers at the macro pins and
+the section's own figures. No run was made for the review. Each row gives
+the failing case, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+   * - F1
+     - The north macros flush with the core's top edge (126.90 um) put the M4 pins of the four banks and the node store 0.012 um off the track grid, since the core height (231 steps of 0.54 um) is not a whole number of M4 pitches. The section claimed both flush and on track.
+     - minor
+     - The floorplan stage already sets the north macros down to the track below the edge, 0.036 um under it, which the floorplan check takes as flush (0.05 um). The section now says so.
+     - The floorplan check on release13's placement (every macro flush within 0.05 um). Release13's detailed route and DRC.
+   * - F2
+     - Predictor banks 0 and 3 face away from ``pal_predictor``, bank 0 into the west field and bank 3 into the east strip. Each of their nets runs about 42 um round its column, and the predictor's bank nets grow from 9,552 to 14,099 um (longest 116.9 to 205.2 um).
+     - moderate
+     - Not changed in 1.3. Bank 3 has no other place, since a second bank in column 4 leaves no corridor. Bank 0 fits over the index pair in column 3 (105.6 um stack), which needs another floorplan run. The section states the cost.
+     - Release13's sign-off timing at SS and FF, which times the bank paths; the interface table from release13's placement.
+   * - F3
+     - The interface table shows units outside the fields that the section gives them. The 201 nets from ``west_stage`` to ``act_cost`` total 3,956 um with the longest at 64.1 um, which the described placement (``act_cost`` from x 149.6 um) cannot give. The 290 engine to node store nets average 6.8 um. ``east_format`` sits outside the east strip that was sized for it, and its 145 east outputs cross the residuals' columns.
+     - moderate
+     - The section now says where the boundary registers stand: ``west_stage``'s group registers in the predictor field and the node drain's registers among the engine's cells, so the long wires lie inside those units. Only the engine's place is checked, as the section states. The east outputs' budget is timed at sign-off.
+     - The interface table (``scripts/interface_traffic.tcl``) on release13's placement; sign-off's port budget timing of ``east_*`` on release13.
+   * - F4
+     - The Pins subsection gave release 1.0's spans, y 139.7 um on a die 129.06 um high, and said ``core_clk`` ends the north row near the middle of the flops. In release13 it ends at x 54.2 um, and the flops' centre is at x 136 um.
+     - moderate
+     - The table gives release13's spans and the text the pin's place. The clock pin stays at the row's end. Its distance to the tree's root is taken up by the tree's delay buffers.
+     - Release13's floorplan database; the tree stage's port register report and sign-off timing.
+   * - F5
+     - "About five a pin" over the 1,002 macro inputs means about 5,000 hold buffers at the macro pins, while release13's tree stage puts 417 in chains that end at a macro pin. The units named for the growth in hold buffers add up to +576 of the +1,194.
+     - minor
+     - The section gives the measured 417 and names the units with the largest changes as such. The 4 um pin channels stay, sized for up to five a pin.
+     - Release13's tree stage database, counted by chain end.
+   * - F6
+     - The fields are not all at the stated 46%. The ``act_cost`` field's sizing leaves out the pin channel of ``u_index_low``, which faces east into it (47.8%), and the east strip ends at 48.7% after the grid steps.
+     - minor
+     - The section gives every field's fill. All stay under the stage's 50% stop, and placement runs at a density target of 0.55.
+     - Release13's floorplan and placement.
+   * - F7
+     - The section said every unit is seated in the middle fifth of its field, and also that the engine's seats take the east end of the west field (x 12.78 to 53.18 um).
+     - minor
+     - The section now says that the west field is split for the seats, the engine taking the east end.
+     - Text only.
+   * - F8
+     - No fault. Outline and die (258.12 x 129.06 um, 52.0%), macro area (8,467 um2), column positions on the 0.432 um grid and corridors of 19.14 and 40.74 um. Crossings of columns 1 and 2 (876 to 1,092 nets against 1,850 tracks after the router's derating), column 3 (659 against 2,295) and columns 4 and 5 (557 against 1,850). Pin channels at five buffers a pin fill 15% to 52%. The other macros face their users. The engine share (95.8%, 96.3%) against 90%.
+     - no fault
+     - None needed.
+     - Release13's global route (no overflow) and detailed route.
+
+The tree stage of the first release run on the new floorplan showed one
+more fault, which the review had not named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+   * - F9
+     - The west edge's input port registers (``u_west.pix_q``) came 51 to 61 ps after core_clk's mean arrival at SS, and 68.3 ps at FF, against the specification's 30 ps. The tree put their branch buffer east of the originals' columns, which stand next to the west field, and the port register loop had no remedy for a late leaf that already had the strongest buffer.
+     - serious
+     - Such leaves are fed through new buffers of at most six leaves from the nearer of the two ancestors above their parent (run tree13). The tree stage then ends at -24.0 to +25.4 ps at SS and -13.6 to +21.7 ps at FF.
+     - The tree stage's port register report and ``scripts/port_registers.tcl`` on release13; sign-off's port skew.

@@ -541,6 +541,76 @@ A record of each run that decided something follows the table.
      - 0
      - 0
      - databases byte-identical to release11c's; SIGNOFF OPEN with 27 passed, only mutants open (23 of 30); ``--release`` SIGNOFF FAIL on mutants alone; own checks 9 of 10 (net capacitance 56.3%); 1 h 56 min; see release12.rst
+   * - fp13ref
+     - release12's floorplan and flow at dbdfba3, on the synthesis of c40ef51
+     - 8
+     - global route
+     - -23.1 (place), -5.3 (grt)
+     - -0.0235 (place)
+     - -6.3 (grt)
+     - 0
+     - 
+     - placed HPWL 409,484 um, global route 592,869 um, as release12; see floorplan13.rst
+   * - fp13a
+     - release12's columns with a placement region over the engine field
+     - 8
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - GPL-0305: the region counted 14,184 um2 of blockages against its 5,196 um2; fp13a-diag shows 0 um2 once the blockages are destroyed; see floorplan13.rst
+   * - fp13b
+     - originals next to the west field, residuals behind a 16 um channel
+     - 8
+     - global route
+     - -1.4 (place), +9.4 (grt)
+     - -0.002 (place)
+     - -5.4 (grt)
+     - 101 (place estimate), 0 (grt)
+     - 
+     - placed HPWL 438,352 um, global route 630,270 um; lost on wire and overflow
+   * - fp13c
+     - an engine field between the originals and the node store and index column
+     - 8
+     - global route
+     - -4.2 (place), -3.6 (grt)
+     - -0.0063 (place)
+     - +1.5 (grt)
+     - 0
+     - 
+     - placed HPWL 409,619 um; placement kept 1.5% of the engine in its field
+   * - fp13d
+     - the engine in the west field before the originals, residuals beside the east strip (c40ef51)
+     - 8
+     - global route
+     - 0.0 (place), +6.2 (grt)
+     - 0
+     - +2.1 (grt)
+     - 0
+     - 
+     - placed HPWL 387,953 um, global route 572,214 um, 95.8% of the engine in its field; taken for 1.3
+   * - rel13a
+     - fresh clone at c40ef51, the first release run of 1.3
+     - 8
+     - detailed route (stopped)
+     - +6.2 (grt)
+     - 0
+     - +2.1 (grt)
+     - 0
+     - 
+     - tree stage port registers -23.4 to +61.1 ps at SS, +68.3 at FF, against 30 ps; stopped; see tree13.rst
+   * - tree13b to tree13f
+     - the tree stage alone on rel13a's placement, with changes to the port register loop
+     - 8
+     - clock tree
+     - +2.7 (tree13f)
+     - 0
+     - +3.9 (tree13f, FF)
+     - 
+     - 
+     - port registers +42.3, stopped, +24.6/+30.9, the same, and -24.0 to +25.4 ps at SS and -13.6 to +21.7 ps at FF (tree13f, committed as 07a128d); see tree13.rst
 
 Records
 -------
@@ -588,6 +658,13 @@ Records
 * ``release11c.rst``: the release run of 1.1 with the 10 ps global route
   margin; every check that release 1.0 passed passes, and the port
   registers too.
+* ``floorplan13.rst``: four arrangements of the fields and columns on
+  release12's netlist against release12's floorplan, at placement and
+  global route; a placement region diverges, and the engine placed before
+  the originals wins.
+* ``tree13.rst``: the 1.3 floorplan's west input port registers come up to
+  61 ps late at the tree stage, and late leaves fed from a nearer ancestor
+  bring them within 30 ps.
 * ``release12.rst``: the release run of 1.2 rebuilds release11c's databases
   byte for byte after the flow's cleanups; the memory plan check catches
   six of the nine mutant survivors on the RTL, but cannot count in
