@@ -225,7 +225,24 @@ dict for {net loads} [slow_loads_ps $eco_slew_goal_ps] {
   incr slow_load_count [llength $loads]
 }
 puts $report "loads over the $eco_slew_goal_ps ps slew goal: $slow_load_count"
-if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_goal_ps && !$input_violations && !$slow_load_count} {
+
+# CLOCK SINKS OVER THE SLEW LIMIT
+# Register clock pins over the tree's sink limit on the extraction, at the
+# slower of the round's corners (SS). On release13's first pass the global
+# route stage had split 19 predictor registers spread over 96 um from their
+# leaf, and two bank read registers at the far end read 61.2 ps at TT at
+# sign-off, against 60 ps. The shift round, at FF alone, does not look.
+set slow_sinks {}
+if {$eco_mode eq "func"} {
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_sink_slew_ps} {
+      lappend slow_sinks $pin
+    }
+  }
+}
+puts $report "register clock pins over $clock_sink_slew_ps ps at SS: [llength $slow_sinks]"
+if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_goal_ps && !$input_violations && !$slow_load_count &&
+    ![llength $slow_sinks]} {
   puts $report "round $eco_round: no setup, hold or slew miss left, the database is kept"
   close $report
   write_db $block_dir/$eco_name.odb
@@ -282,6 +299,37 @@ dict for {net loads} $slow_loads {
     [get_full_name $buffer] {*}$location]
   incr slew_buffers
 }
+
+# Those registers get a buffer of their own at their centre, inserted by
+# the resizer on their leaf net, so that the far end of the leaf carries
+# one buffer input instead of the registers. Their clock then comes one
+# buffer later, and the repairs below time it so.
+set sink_buffers 0
+set by_leaf {}
+foreach pin $slow_sinks {
+  dict lappend by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {name pins} $by_leaf {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x / double([llength $pins])}]
+    set sum_y [expr {$sum_y + $y / double([llength $pins])}]
+  }
+  set location [list [expr {$sum_x / $units}] [expr {$sum_y / $units}]]
+  set options [list -buffer_cell [lindex $clock_tree_buffers 0] -load_pins $pins -location $location \
+    -buffer_name eco_clkbuf_$sink_buffers -net_name eco_clknet_$sink_buffers]
+  if {[llength $pins] > 1} {
+    lappend options -net [get_nets -of_objects [lindex $pins 0]]
+  }
+  set buffer [insert_buffer {*}$options]
+  [$block findNet eco_clknet_$sink_buffers] setSigType CLOCK
+  puts [format "eco: %s, %d register clock pins over %d ps, buffered by %s at (%.1f, %.1f)" $name [llength $pins] \
+    $clock_sink_slew_ps [get_full_name $buffer] {*}$location]
+  incr sink_buffers
+}
+
 if {$setup_wns < 3} {
   repair_timing -setup -setup_margin 3 -repair_tns 20 -max_iterations 3000
 }
