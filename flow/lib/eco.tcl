@@ -324,7 +324,7 @@ dict for {name pins} $by_leaf {
     lappend options -net [get_nets -of_objects [lindex $pins 0]]
   }
   set buffer [insert_buffer {*}$options]
-  [$block findNet eco_clknet_$sink_buffers] setSigType CLOCK
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
   puts [format "eco: %s, %d register clock pins over %d ps, buffered by %s at (%.1f, %.1f)" $name [llength $pins] \
     $clock_sink_slew_ps [get_full_name $buffer] {*}$location]
   incr sink_buffers
