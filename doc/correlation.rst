@@ -128,6 +128,71 @@ The same report prices the routed wires themselves at the per-layer RC,
 and they are within 10% of extraction for only 52.9% of the long nets.
 The placement estimate reaches 44.1%.
 
+Release13, on the 1.3 floorplan, measured the GCell price again on its
+own global route and final databases (the own check of its ``make
+signoff``). Beside release12's figures above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 14 18 26
+
+   * - layer
+     - release12 nets
+     - release12 within 10%
+     - release13 nets
+     - release13 within 10%
+     - release13 median (p10, p90)
+   * - M2
+     - 608
+     - 62.5%
+     - 545
+     - 59.3%
+     - -3.2% (-20.7, +13.5)
+   * - M3
+     - 1,776
+     - 75.2%
+     - 1,822
+     - 76.1%
+     - +1.4% (-7.3, +19.2)
+   * - M4
+     - 905
+     - 39.7%
+     - 646
+     - 38.7%
+     - -12.0% (-26.9, +4.2)
+   * - M5
+     - 307
+     - 53.1%
+     - 354
+     - 60.2%
+     - -4.2% (-17.8, +12.0)
+   * - M6
+     - 1,386
+     - 41.2%
+     - 1,322
+     - 40.6%
+     - -0.4% (-21.2, +41.7)
+   * - M7
+     - 5
+     - 40.0%
+     - 5
+     - 20.0%
+     - -16.2% (-21.2, -12.6)
+   * - all
+     - 4,987
+     - 56.3%
+     - 4,694
+     - 57.7%
+     - -1.2% (-19.0, +23.5)
+
+The figure moves by 1.4 points. Each layer reads about as before, and the
+total rises because the new floorplan has fewer long nets on M4 (646
+against 905), the layer that the estimate prices 12% low, and more on M3,
+its best layer. The shorter wiring of the engine's and ``act_cost``'s
+interfaces is where the M4 nets went. M7 carries five nets in both, so its
+20% is one net. The per-layer RC reads 46.7% on release13 (47.6% on
+release12), and release13's routed wires at that RC 52.7%.
+
 On release 1.0's die (release1) the GCell price met the bound for 60.5% of
 7,577 long nets and the per-layer RC for 53.4% of 7,587. The GCell price
 does worse on the derivative's M2 and M3 (62.5% and 75.2%, against 69.5%

@@ -263,9 +263,9 @@ the failing case, the fix and the run that covers it.
      - The table gives release13's spans and the text the pin's place. The clock pin stays at the row's end. Its distance to the tree's root is taken up by the tree's delay buffers.
      - Release13's floorplan database; the tree stage's port register report and sign-off timing.
    * - F5
-     - "About five a pin" over the 1,002 macro inputs means about 5,000 hold buffers at the macro pins, while release13's tree stage puts 417 in chains that end at a macro pin. The units named for the growth in hold buffers add up to +576 of the +1,194.
+     - "About five a pin" over the 1,002 macro inputs means about 5,000 hold buffers at the macro pins, while fp13d's tree stage put 417 in chains that end at a macro pin. The units named for the growth in hold buffers added up to +576 of the +1,194.
      - minor
-     - The section gives the measured 417 and names the units with the largest changes as such. The 4 um pin channels stay, sized for up to five a pin.
+     - The section gives release13's measured figure (450 at the macro pins, 7,618 in all) and names the units with the largest changes as such. The 4 um pin channels stay, sized for up to five a pin.
      - Release13's tree stage database, counted by chain end.
    * - F6
      - The fields are not all at the stated 46%. The ``act_cost`` field's sizing leaves out the pin channel of ``u_index_low``, which faces east into it (47.8%), and the east strip ends at 48.7% after the grid steps.

@@ -56,8 +56,9 @@ Block settings
 file           settings
 =============  ==========================================================================
 setup.tcl      top, macros (11), Vt plan, synthesis target 650 ps, scan enable, 16 chains
-floorplan.tcl  core at 52%, west field, macro columns, engine field, halos and pin channels,
-               seats, column gaps, pins, taps
+floorplan.tcl  core at 52%, fields and macro columns from the layout list, engine field,
+               halos and pin channels, seats, column gaps, pins, taps
+units.tcl      units of the flat netlist by register cone, shared with the floorplan check
 pdn.tcl        rails, M5 and M6 straps, M7 to M9 mesh, macro grid
 place.tcl      density 0.55, one site of padding each side, start from the seats
 clock.tcl      tree layers, buffers, clusters and their balance, repeater distance, macro
@@ -107,13 +108,22 @@ and any other flop without a twin stops the stage. Release11 swapped 8,712
 flops and release1 10,467.
 
 The block's ``floorplan.tcl`` and ``pdn.tcl`` then build what the
-specification's Floorplan section derives. Release11's log reads:
+specification's Floorplan section derives. The layout is a list of fields,
+each naming its units, and macro columns, from west to east. Every field
+is sized from its units' cell area at one common fill, and the stage
+records the engine's field in the database (property ``engine_field``,
+in microns) for the floorplan check and the layout picture. Release13's
+log reads:
 
 .. code-block:: text
 
    floorplan: cells 8006 um2, macros 8467 um2, die 258.12 x 129.06, core 253.96 x 124.74, utilization 52.0%
-   floorplan: west field 83.8 um, engine field 53.7 um for 2338 um2 of engine cells, 2 channels of 16.5 um
-   floorplan: seats for 17625 engine cells at x 175.6 to 217.3 um, 8177 east cells, 28320 others
+   floorplan: west field x 2.05 to 59.18 um (57.1 um)
+   floorplan: predictor field x 92.75 to 130.90 um (38.1 um)
+   floorplan: act_cost field x 147.62 to 196.56 um (48.9 um)
+   floorplan: east field x 230.13 to 256.01 um (25.9 um)
+   floorplan: 5 macro columns, fields 46% full
+   floorplan: engine field x 2.05 to 53.18 um, seats x 12.78 to 53.18 um for 2338 um2 of cells
 
 Release1 had 12,413 um2 of cells, a die of 289.44 x 144.72 um and three
 channels of 24.6 um. The seats give every cell a starting location for
@@ -128,8 +138,10 @@ Placement with scan stitch
   (``-skip_initial_place``). It is timing and routability driven at
   density 0.55. In release11 the free area that the macros, halos and
   blockages leave was too small for 0.55, and the placer raised its target
-  to 0.62 (GPL-0302). Timing-driven placement still moved the engine out
-  of its field, as the specification's Macro placement section describes.
+  to 0.62 (GPL-0302). No placement region is used, since global placement
+  counts every blockage of the core against a region and diverged
+  (GPL-0305, run floorplan13). In release13 timing-driven placement keeps
+  95.8% of the engine's cell area in its field.
   CI (``make test``) leaves the timing and routability modes out and stops
   at ``3_1_gplace.odb``.
 * The chains are stitched by location, as the specification's Scan section
@@ -142,18 +154,20 @@ Placement with scan stitch
 * Setup is repaired against the margined slack. A throw-away global route
   gives the congestion estimate.
 
-Release11 ended placement at +10.9 ps of margined setup slack
-(``3_place_timing.rpt``, at the 40 ps margin of the time), with 401,208 um
-of placed wire and no overflow in the congestion estimate, in 9.4 minutes
-by the step times of its log.
-Release1 ended at -3.1 ps, in 14.0 minutes. From release11's log:
+Release13 ended placement with no negative margined setup slack
+(``3_place_timing.rpt`` reads 0.0 ps at the 50 ps margin, and the slack
+correlation check +2.9 ps), with 383,294 um of placed
+wire and no overflow in the congestion estimate, in 7.2 minutes by the
+step times of its log. On release12's floorplan the same netlist ended at
+-23.1 ps with 404,990 um (fp13ref), and release1 at -3.1 ps, in 14.0
+minutes. From release13's log:
 
 .. code-block:: text
 
    [WARNING GPL-0302] Target density 0.5500 is too low for the available free area.
    Automatically adjusting to uniform density 0.6200.
-   [INFO DPL-0022] HPWL after           401208.1 u
-   Total          3994313        783257           19.61%             0 /  0 /  0
+   [INFO DPL-0022] HPWL after           383294.0 u
+   Total          3996455        744414           18.63%             0 /  0 /  0
 
 Clock tree with its shift hold session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,8 +199,16 @@ constraints give them the west and east budgets. A leaf whose port
 registers come within 10 ps of the 30 ps spread at SS or FF gets the next
 stronger clock buffer if late, or the next weaker if early. An early leaf
 that already has the weakest buffer (``BUFx4``) is fed through one more
-``BUFx4`` instead. Up to five rounds run, and the loop stops at a round
-that changes nothing.
+``BUFx4`` instead. A late leaf that already has the strongest buffer
+waits on the branch above it. The late leaves under one parent are then
+fed through a new buffer from the nearer of the two ancestors above that
+parent, placed halfway between the ancestor and their centre. Ancestors
+higher up are not taken, since their paths skip the delay buffers that
+balance the tree's upper levels. Up to eight rounds run, and the loop
+stops at a round that changes nothing. The run record tree13 gives the
+case that needed this: on the 1.3 floorplan the tree put the branch
+buffer of the west edge's input port registers east of the macro columns,
+and they came 52 to 61 ps late at SS.
 
 A leaf is never moved up the tree. Fed from the net above, a late leaf
 loaded that net and made the subtrees under it late. In tree11 the port
@@ -210,10 +232,12 @@ the tester's mean arrival, from which the port budgets count, would leave
 out every gated register (see ECO rounds). Release1, whose shift session
 ran without this case analysis: setup -2.9 ps and hold -6.1 ps at SS,
 +3.9 ps at FF, shift hold +27.3 ps, reset ports +85.0 and +83.9 ps, in
-9.9 minutes for both sessions. Release11c read setup +4.1 ps and hold
-+14.7 ps at SS and hold +6.1 ps at FF, shift hold +29.0 ps at SS and
-+8.9 ps at FF, and reset ports +92.1 and +82.1 ps, in 9.3 minutes for
-both sessions.
+9.9 minutes for both sessions. Release13 read setup +2.7 ps and hold
++11.2 ps at SS and hold +3.9 ps at FF, with 6,943 hold buffers, port
+registers at -24.0 to +25.4 ps at SS and -13.6 to +21.7 ps at FF, and
+reset ports +86.5 and +86.6 ps after 675 shift hold buffers, in 8.8
+minutes for both sessions. Release12 (release11c's tree) read setup
++4.1 ps and hold +14.7 ps at SS and hold +6.1 ps at FF.
 
 Global route
 ~~~~~~~~~~~~
@@ -235,15 +259,18 @@ since the resizer estimates its own parasitics. Only the stage report uses
 the GCell-priced estimate of ``flow/lib/net_estimate.tcl``, written as
 ``5_1_grt.spef`` and read at SS and FF. Release1 ended with no overflow,
 +0.6 ps of setup (at no margin) and -23.7 ps of hold on that estimate, in
-5.7 minutes. Release11c ended with no overflow, -5.3 ps of setup at its
-10 ps margin and -6.3 ps of hold, in 5.5 minutes.
+5.7 minutes. Release13 ended with no overflow after one extra iteration,
++7.7 ps of setup at its 10 ps margin and +3.0 ps of hold, with 567,278 um
+of wire, in 4.2 minutes. Release12 ended with no overflow, -5.3 ps of
+setup and -6.3 ps of hold.
 
 Detailed route
 ~~~~~~~~~~~~~~
 
 The router stops after 30 rounds at most, and violations left go to
 sign-off. Release1 left none, with 742,969 um of wire, in 32.3 minutes,
-and release11c none, with 487,123 um, in 30.3 minutes.
+release11c none, with 487,123 um, in 30.3 minutes, and release13 none,
+with 461,776 um, in 22.5 minutes.
 
 ECO rounds
 ~~~~~~~~~~
@@ -258,10 +285,14 @@ chosen from the clock arrivals when it is read.
 * Round 1 repairs slew to 288 ps and capacitance with 5% to spare. Where
   loads of a net still read over 288 ps on the extracted parasitics, they
   get a ``BUFx4_ASAP7_75t_R`` of their own, placed halfway from the driver
-  to their mean location. Setup follows, with 3 ps when the WNS is under
-  3 ps (at most 3,000 moves), and hold to 7 ps for a goal of 5 ps.
+  to their mean location. Register clock pins over the tree's 60 ps sink
+  limit at SS on the extraction get a clock buffer (``BUFx4``) of their
+  own at their centre, inserted on their leaf net. Setup follows, with
+  3 ps when the WNS is under 3 ps (at most 3,000 moves), and hold to 7 ps
+  for a goal of 5 ps.
 * Round 2 repairs again only if round 1's extraction still shows a setup
-  miss, hold under 5 ps, routing violations or a load over 288 ps.
+  miss, hold under 5 ps, routing violations, a load over 288 ps or a
+  register clock pin over 60 ps.
   Otherwise it keeps the database.
 * Round 3 does the same in shift mode, with ``shift.sdc`` and the FF corner
   alone, where shift hold binds. The SE pins of the clock gates are held
@@ -323,24 +354,26 @@ of the 146 nets named in them did not lower. Round 2 ran because of those
 violations, and its new session cleared them (197, 7, 1 and 0 over its
 iterations).
 
-Release11c ran the rounds as described above:
+Release13 ran the rounds as described above, at 5dff20d:
 
-=====  ======================  ================  ==============  =========  =======
-round  cells changed           setup             hold            routing    minutes
-                                                                 left
-=====  ======================  ================  ==============  =========  =======
-1      38 (24 hold, 12 slew)   +8.9, +8.9 ps     -3.5, +7.2 ps   0          16.4
-2      1 (slew buffer)         +8.9, +8.9 ps     +7.2, +7.2 ps   0          18.3
-3      none, database kept     +4.89 ns          +7.2 ps         0          1.6
-=====  ======================  ================  ==============  =========  =======
+=====  ===================================  ================  ==============  =========  =======
+round  cells changed                        setup             hold            routing    minutes
+                                                                              left
+=====  ===================================  ================  ==============  =========  =======
+1      111 (101 hold, 7 by repair_design,   +23.1, +22.9 ps   -6.7, +1.7 ps   0          15.5
+       2 slew buffers, 1 clock buffer)
+2      5 (4 hold, 1 by repair_design)       +22.9, +22.9 ps   +1.7, +7.0 ps   0          16.1
+3      none, database kept                  +4.85 ns          +7.0 ps         0          0.5
+=====  ===================================  ================  ==============  =========  =======
 
-Round 1 found 19 loads over 288 ps on the extracted parasitics.
-``repair_design`` inserted 7 buffers and resized 2 cells, and the step
-after it buffered five more nets from the extraction. Round 2 ran because
-four loads still read over 288 ps on round 1's extraction.
-``repair_design`` buffered one net, and the step after it found no load
-left to buffer. Both rounds routed in one session without violations.
-Round 3 found no miss in shift.
+Round 1's ``repair_design`` found five slews over 288 ps, and the step
+after it buffered two nets from registers that placement put among the
+engine's cells to loads about 90 um east. The clock sink step buffered two
+predictor bank read registers at 65.6 ps of clock slew at SS, which the
+first pass of release13, without that step, took to sign-off at 61.2 ps at
+TT (run record release13). Round 2 ran for hold under 5 ps. Release11c's
+rounds (release12's too) changed 38 cells in round 1, with five nets
+buffered from the extraction, and one net in round 2.
 
 Finish and hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +418,13 @@ passed. The net capacitance correlation failed at 56.3% of 4,987 nets,
 and the slack correlation and the port register check (+15.0 ps from the
 core_clk mean at SS) passed.
 
+Release13 gave SIGNOFF OPEN with 26 checks passed and only mutants open,
+in a clone with no lock folder beside it, and ``signoff run --release`` on
+the same build passed the lock and failed on mutants alone. Nine of its
+ten own checks passed, with the port registers at +26.4 ps from the
+core_clk mean at FF, and the net capacitance correlation failed at 57.7%
+of 4,694 nets.
+
 Release1 took 3 hours 3 minutes from the end of the technology set-up
 (08:31:37) to the end of the own checks. Each stage's time below runs
 from the end of the stage before, except global routing, which started
@@ -409,7 +449,10 @@ own checks              11:34:43  10.0
 ======================  ========  =======
 
 Release11c took 2 hours 4 minutes from the start of the technology set-up
-(02:51:36) to the end of the own checks (04:55:08).
+(02:51:36) to the end of the own checks (04:55:08). Release13 took 2 hours 43
+minutes (15:58:59 to 18:41:35), about 50 of them in a first pass from the
+ECO rounds to a failed sign-off and its restart; its stage times are in
+its run record.
 
 Repeatability
 -------------

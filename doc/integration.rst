@@ -5,9 +5,10 @@ Salmon-PAL is the palette and ACT mode-decision engine of the encode pipe.
 One copy sits in each pipe, between the prediction stage on its west edge
 and the transform and entropy stage on its east edge. It is one flat hard
 block on ASAP7, 258.12 x 129.06 um, with two asynchronous clocks, 11 SRAM
-macros and its own power mesh up to M9. This is release 1.2 (commit
-2353ace), derivative 1.1's design, which has one palette engine where
-release 1.0 had three, on a die 20.5% smaller.
+macros and its own power mesh up to M9. This is release 1.3 (commit
+5dff20d), derivative 1.1's design, which has one palette engine where
+release 1.0 had three, on a die 20.5% smaller. Release 1.3 changes only
+the floorplan inside the same outline, ports and pin edges.
 These notes give the views that the chip receives, what the chip must
 provide and what it can rely on.
 The ports and the register map are in the Salmon-PAL interface, and the
@@ -24,7 +25,11 @@ release11b, the run before it. Release12, the release run of 1.2 at
 to the final database, and wrote the same netlist, DEF, LEF, Liberty views
 and SDC files, and GDS with the same geometry, so every release11c figure
 here holds for release 1.2. One check that was made only on release 1.0's
-run10 (commit 232a2ac) is marked run10.
+run10 (commit 232a2ac) is marked run10. Release13, the release run of 1.3,
+passed the same hand-off read-back (1,544 port figures within 5 ps), but
+the clock and port timing figures below were not measured again on it and
+are release 1.2's. Its pin positions and sign-off figures are marked
+release13.
 
 Hand-off views
 --------------
@@ -150,7 +155,7 @@ Pins and layers
 ---------------
 
 Positions are along the edge, from the south-west corner, in um
-(release11c).
+(release13).
 Each group alternates between its two layers.
 
 .. list-table::
@@ -177,11 +182,11 @@ Each group alternates between its two layers.
        ``reg_ack``, ``reg_rdata[31:0]``, ``rst_reg_n``, ``reg_clk``,
        ``rst_core_n``, ``core_clk``
      - M5, M7
-     - 40.1 to 80.8, from the west
+     - 40.1 to 54.2, from the west
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - M5, M7
-     - 27.5 to 80.8, from the west
+     - 27.5 to 54.2, from the west
 
 Signals of the block use M1 to M7, and its own power mesh uses M7, M8 and
 M9, so the chip routes no signal over the block. The LEF obstructs M1 to M8

@@ -1000,15 +1000,19 @@ padded or cut.
 Floorplan
 ---------
 
-The floorplan follows the data flow. Pixels enter at the west edge, and the
-logic that works on each group as it arrives fills the west field. The 11
-macros stand in five short columns across the middle of the core, in pipe
-order. The palette engine has a field between the originals and the index
-store, and ``east_format`` sits in the east strip beside its pins. The
+The floorplan follows the data flow. Pixels enter at the west edge, and
+the palette engine, which takes every group as it arrives, fills the west
+field with ``west_stage`` along the pins. The originals, which the engine
+writes and reads back, stand in the first two macro columns in front of
+it. The predictor field, the node store and index column and the
+``act_cost`` field follow, then the residuals, which ``act_cost`` writes
+and ``east_format`` reads, and the east strip beside the east pins. The
 floorplan stage computes every size from the netlist that it reads, after
-the scan swap. The derivative's figures below come from the floorplan and
-placement of release11, the derivative's build in a fresh clone at
-8c578d0. Release 1.0's come from release1 (fcd282c).
+the scan swap. The figures below come from release13, the build of 1.3 in
+a fresh clone at 07a128d, whose placement the run fp13d gave first, and
+from release12 (2353ace), whose floorplan 1.3 replaces. Release13's
+stages from the ECO rounds on ran at 5dff20d. Release 1.0's come
+from release1 (fcd282c).
 
 Outline
 ~~~~~~~
@@ -1033,7 +1037,7 @@ the east and west margins.
    :widths: 28 36 36
 
    * - item
-     - release11 (8c578d0)
+     - release13 (07a128d)
      - release1 (fcd282c)
    * - macro area
      - 8,467 um2 (4 x 1,404.5 + 702.2 + 4 x 361.2 + 2 x 351.1)
@@ -1057,23 +1061,208 @@ the east and west margins.
 Release 1.0's die is the ceiling for the derivative. The sign-off limits
 hold it (``die_area_um2`` at most 41,888), but the floorplan stage does
 not, since it derives the outline afresh from every netlist. The
-derivative's die is 20.5% smaller. The next height step, which about
-61 um2 more of cells would reach, gives a die of 259.20 x 129.60 um
-(33,592 um2), still far inside the ceiling.
+derivative's die is 20.5% smaller, and 1.3 keeps release12's. The next
+height step, which about 61 um2 more of cells would reach, gives a die of
+259.20 x 129.60 um (33,592 um2), still far inside the ceiling.
+
+Traffic
+~~~~~~~
+
+The arrangement follows the traffic between the units and the macros. The
+first table gives each interface's width and the cycles of the slot
+(1,536 cycles at ``COLUMNS`` = 8, counted on the slot counter) in which it
+is busy. A macro port is counted pin by pin (data, address, ``we`` and
+``ce``). Widths include bits that synthesis ties or removes, such as the
+zero upper bits of the residual and index words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - interface
+     - bits per cycle
+     - busy cycles of the slot
+   * - ``west_stage`` to the engine, in line with arrival
+     - 118
+     - 256 groups, 0 to 383
+   * - ``west_stage`` to ``act_cost``
+     - 201 (105 shared with the engine)
+     - 256 groups, 0 to 383
+   * - ``west_stage`` to the originals
+     - 1 (``cu_parity``, the half select)
+     - once a slot
+   * - engine to the originals, writes
+     - 138 a macro
+     - 768: 3 to 386, 392 to 647, 653 to 908
+   * - originals' read data to the engine, read-back passes
+     - 266 (2 x 128 data, 10 request)
+     - 512: 387 to 642 and 648 to 903
+   * - engine to the index store pair
+     - 42 a macro
+     - 512: low 392 to 647, high 653 to 908
+   * - engine to the node store
+     - 290 to the drain, 74 at the macro
+     - 189 (21 nodes of 9 words)
+   * - engine and ``pal_predictor``, through the node store
+     - 160 (ready flags, request, grant and read data)
+     - 168 (8 words a node), from 29 up to 1,255
+   * - ``pal_predictor`` to its banks
+     - 137 a bank
+     - at most 693 reads and as many writes
+   * - ``act_cost`` to the residuals
+     - 138 a macro
+     - 256 writes, 3 to 386
+   * - index store pair to ``east_format``
+     - 73
+     - 256, 1,257 to 1,512, palette mode
+   * - node store to ``east_format``
+     - 73
+     - 11 a leaf, 11 to 176, palette mode
+   * - residuals to ``east_format``
+     - 265
+     - 256, 1,260 to 1,515, residual mode
+   * - originals to ``east_format``, escapes
+     - 266 (the read-back nets)
+     - up to 256, by cycle 1,796
+
+The engine carries the most traffic. It takes 118 bits in every arrival
+cycle, writes the originals in half the slot and reads them back in a
+third of it, while its writes to the index and node stores are narrower
+and fewer. ``act_cost`` takes 201 bits in the same arrival cycles but
+writes the residuals in only 256 cycles, and ``east_format`` reads them
+once, late in the slot. The engine therefore goes between ``west_stage``
+and the originals, and the residuals go east, between ``act_cost`` and
+``east_format``. No net joins the engine and ``pal_predictor``; they meet
+only at the node store, which stands between the predictor field and the
+``act_cost`` field.
+
+The second table gives the placed nets of each interface on release12's
+floorplan and on release13's, as half-perimeter lengths traced through
+buffers (``scripts/interface_traffic.tcl`` on each placed database, the
+run fp13ref for release12's floorplan). A net with loads in two units,
+such as the originals' read data, counts for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 27 27
+
+   * - interface
+     - nets
+     - release12: total, longest (um)
+     - release13: total, longest (um)
+   * - ``west_stage`` to the engine
+     - 118
+     - 5,341, 109.5
+     - 3,185, 64.1
+   * - ``west_stage`` to ``act_cost``
+     - 201
+     - 6,035, 109.5
+     - 3,956, 64.1
+   * - engine to the originals
+     - 151
+     - 11,713, 226.3
+     - 9,535, 151.6
+   * - originals to the engine
+     - 256
+     - 968, 118.9
+     - 7,520, 61.2
+   * - engine to the index store pair
+     - 57
+     - 4,227, 226.3
+     - 4,552, 151.6
+   * - engine to the node store
+     - 290
+     - 4,645, 211.7
+     - 1,971, 119.3
+   * - ``pal_predictor`` to the node store
+     - 153
+     - 2,176, 51.4
+     - 811, 25.3
+   * - node store to ``pal_predictor``
+     - 78
+     - 4,167, 112.3
+     - 5,282, 128.7
+   * - ``pal_predictor`` to its banks
+     - 123
+     - 9,552, 116.9
+     - 14,099, 205.2
+   * - ``act_cost`` to the residuals
+     - 233
+     - 23,029, 149.5
+     - 5,025, 83.9
+   * - index store pair to ``east_format``
+     - 60
+     - 843, 173.7
+     - 288, 76.4
+   * - node store to ``east_format``
+     - 64
+     - 4,555, 110.7
+     - 5,877, 128.7
+   * - residuals to ``east_format``
+     - 256
+     - 7,464, 93.6
+     - 5,140, 136.6
+   * - originals to ``east_format``
+     - 216
+     - 869, 118.9
+     - 6,369, 61.2
+
+The engine's interface nets total about the same in both (26,894 and
+26,762 um), but the longest falls from 226.3 to 151.6 um, and
+``act_cost``'s residual writes, the largest group on release12, shrink by
+78%. The originals' read data are longer, since the read registers sit
+beside the macro and their loads now lie both in the engine, west of the
+columns, and in ``east_format``, east of them. The predictor's banks 2
+and 3 stand behind the ``act_cost`` field, so its bank nets grow to
+205.2 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The west field takes the west 33% of the core width (83.8 um). It holds no
-macro and is meant for ``west_stage``, ``act_cost``, ``pal_predictor``,
-``pal_decide``, the register port and the register file. In release11 the
-28,320 cells seated there (4,460 um2) fill 43% of its 10,453 um2, about as
-much as the engine fills its own field. CI's floorplan check
-(``scripts/check_floorplan.tcl``) keeps the west 30% of the core free of
-macros. Five macro columns follow, each 16.72 um wide. In each of the
-first four a predictor bank stands flush with the north edge over a large
-macro flush with the south edge. The fifth holds the node store over the
-index store pair.
+The layout is a list of fields and macro columns from west to east. Every
+field is sized from the cell area of the units that it lists, so that the
+cells fill the same share of every field's free width, 46% in release13.
+A field loses a 2 um halo to each column beside it, and a 4 um pin channel
+where the column's pins face it. The last field, the east strip, takes what
+the 0.432 um macro grid leaves. The sizing takes a column's pin side from
+the column as a whole, so it misses the pin channel in front of
+``u_index_low``, which faces east into the ``act_cost`` field, and the
+grid steps take 1.2 um from the east strip. The fills that result are
+46.1% (west), 45.9% (predictor), 47.8% (``act_cost``) and 48.7% (east
+strip), all under the stage's 50% stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 40 22
+
+   * - field
+     - x in release13 (um)
+     - units
+     - cell area (um2)
+   * - west
+     - 2.05 to 59.18
+     - engine (2,338), ``west_stage`` (211), register port and file
+       (166), the rest (224)
+     - 2,939
+   * - predictor
+     - 92.75 to 130.90
+     - ``pal_predictor`` (1,096), ``pal_decide`` (256), node store logic
+       (145)
+     - 1,497
+   * - ``act_cost``
+     - 147.62 to 196.56
+     - ``act_cost``
+     - 2,362
+   * - east strip
+     - 230.13 to 256.01
+     - ``east_format``
+     - 1,208
+
+A unit is its registers and the logic in their fan-in cones, up to any
+other register, a macro or a port, since synthesis keeps only the register
+names. A cell shared by two cones goes to the unit asked for first, in the
+order engine, ``east_format``, ``act_cost``, ``west_stage``,
+``pal_predictor``, node store, ``pal_decide`` and registers.
 
 Every fakeram has its signal pins on one edge, on M4. The LEF puts them on
 the west edge, so a macro whose pins face west is placed R0 and one whose
@@ -1084,120 +1273,132 @@ pins face east is mirrored (MY).
    :widths: 8 16 22 24 30
 
    * - column
-     - x in release11 (um)
+     - x in release13 (um)
      - at the north edge
      - at the south edge
      - pins face
    * - 1
-     - 85.97 to 102.69
+     - 59.18 to 75.90
      - predictor bank 0
-     - RGB residuals
+     - originals, even half
      - west, the west field
    * - 2
-     - 102.82 to 119.54
+     - 76.03 to 92.75
      - predictor bank 1
-     - YCgCo residuals
-     - east, channel 1
-   * - 3
-     - 136.08 to 152.80
-     - predictor bank 2
-     - originals, even half
-     - west, channel 1
-   * - 4
-     - 152.93 to 169.65
-     - predictor bank 3
      - originals, odd half
-     - east, the engine field
-   * - 5
-     - 223.34 to 240.06
+     - east, the predictor field
+   * - 3
+     - 130.90 to 147.62
      - node store
      - index store pair, side by side (``u_index_high`` west,
        ``u_index_low`` east)
-     - west, the engine field, except ``u_index_low``, which faces east
-       to the east strip
+     - west, the predictor field, except ``u_index_low``, which faces
+       east to the ``act_cost`` field
+   * - 4
+     - 196.56 to 213.28
+     - predictor bank 2
+     - RGB residuals
+     - west, the ``act_cost`` field
+   * - 5
+     - 213.41 to 230.13
+     - predictor bank 3
+     - YCgCo residuals
+     - east, the east strip
 
-The channel between columns 4 and 5 is the engine field. The engine reads
-and writes the originals and writes the index and node stores in its
-read-back passes, so its field lies between them. The field is sized from
-the engine's cells. Synthesis keeps only the register names, so the stage
-takes the registers of ``u_cluster`` and ``u_readback`` and the logic in
-their fan-in cones, up to any other register, a macro or a port. In
-release11 these are 17,625 cells of 2,338 um2. At a fill of 45%, which
-leaves global placement room to spread at its density target, they need
-41.7 um of width over the 124.74 um core height. The halo (2 um) and pin
-channel (4 um) on each side bring the field to 53.7 um. The width that the
-west field, the engine field and the columns leave (33.0 um) is shared by
-channel 1, between columns 2 and 3, and the east strip, 16.5 um each (the
-east strip is 15.95 um once the columns are snapped to their grid).
+The engine's field is the free width of the west field, x 2.05 to
+53.18 um. Global placement starts from seats that the floorplan stage
+gives every cell, each unit packed in the middle fifth of its field's free
+width. The west field is split for its seats: the engine gets the east
+end (x 12.78 to 53.18 um, sized for its cells at the common fill), in
+front of the even originals' pins, and the other units of the field the
+rest, west of it. The seats are only a starting point.
+Timing-driven placement keeps 95.8% of the engine's cell area in its
+field in release13, and CI's untimed placement 96.3%. CI's floorplan
+check (``scripts/check_floorplan.tcl``) fails when the engine's field
+holds less than 90% of the engine's cell area, counting each cell by its
+centre, and when a macro stands west of the field's east edge. Release12's
+placement kept 11.1% of the engine in its own field.
 
-Global placement starts from seats that the floorplan stage gives every
-cell. The engine's cells are seated in the engine field, the 8,177 cells
-of ``east_format``'s cones in the east strip and every other cell in the
-west field, each group packed in the middle fifth of its field. The seats
-are only a starting point, and global placement moves the cells freely
-from there.
+No placement region holds the engine. A region over release12's engine
+field made global placement diverge (GPL-0305), because global placement
+counts the soft blockages of the whole core, 14,184 um2 over the column
+gaps and pin channels, against a region wherever they lie (run
+floorplan13). Release13's placement picture (``reports/3_place.png``)
+shows the engine filling the west field, with the node store's drain
+registers among its cells, ``west_stage``'s input registers along the
+west pins and the register port and file in the north-west corner.
+``west_stage``'s group registers stand in the predictor field, between
+the engine and ``act_cost``'s input stage. ``pal_predictor`` fills the
+north of the predictor field and of the ``act_cost`` field,
+``pal_decide`` sits in front of the node store, and ``act_cost`` fills the
+``act_cost`` field and the east strip beside the residuals.
+``east_format`` is placed in the south of the predictor and ``act_cost``
+fields, beside the index pair that it reads, rather than in the east
+strip, and drives the east pins across the residuals' columns. Only the
+engine's place is checked. The other units move where timing pulls them,
+and the interface table above and the sign-off timing of the east ports
+measure the result.
 
-Placement does not hold the engine in its field. Timing-driven global
-placement moves it into the west field beside ``act_cost``, from the seats
-as from the tool's own initial placement. Release11's placement picture
-(``reports/3_place.png``) shows the engine in the middle of the west field
-with ``act_cost`` around it, and the engine field holding ``pal_predictor``
-in its north half and ``east_format`` and ``pal_decide`` in its south half.
-The east formatter's cells (1,208 um2) fill about three quarters of the
-east strip's free area, above the density of 0.62 at which release11
-placed, so part of them spreads west into the engine field. A placement
-region would hold the engine, but a region over the engine field made
-global placement diverge with a negative density (GPL-0302), because the
-macros beside the region were counted in it. We keep the seats all the
-same. Of the starts tried for a151d6e they gave the shortest wires and no
-overflow. Release11's placed wire length is 401,208 um, against 438,157 um
-from the tool's initial placement in those tries, and its congestion
-estimate after placement has no overflow. Its worst setup paths after
-placement lie inside the engine (``u_cluster.stage1_pixels`` to the match
-registers, +10.9 ps with the placement margin), so the engine's place in
-the west field leaves no setup miss at this stage.
+Predictor banks 0 and 3 face away from ``pal_predictor``: bank 0's pins
+face the west field and bank 3's the east strip, so their nets run about
+42 um round their columns, and the predictor's bank nets are 48% longer
+than on release12's floorplan. Bank 3 has no other place, since a second
+bank in column 4 would leave no corridor. Bank 0 could stand over the
+index pair in column 3 (a stack of 105.6 um, leaving a corridor of
+19.1 um), which 1.3 does not try.
 
-* The large macros follow the pipe from west to east: the residuals,
-  written at ingest, next to the west field, then the originals, and last
-  the node store and the index pair, which ``east_format`` reads, next to
-  the east strip.
-* Columns 1 and 2, and columns 3 and 4, stand back to back, so no space is
+* Columns 1 and 2, and columns 4 and 5, stand back to back, so no space is
   spent on their backs, which have no pins. The 0.432 um grid leaves them
   0.13 um apart.
 * The macros stand flush with the north and south core edges, so no short
   row is left without a tap. They sit on a 0.432 um grid in x and on the M4
-  track grid (0.048 um) in y, which puts their M4 pins on track.
+  track grid (0.048 um) in y, which puts their M4 pins on track. The core's
+  top edge (126.90 um) is not on that grid, so the north macros are set
+  down to the track below it and end 0.036 um under the edge, which the
+  floorplan check accepts as flush (0.05 um).
 * Between the bank and the large macro of each column a corridor of about
-  19 um (124.74 - 21.6 - 84.0 um, and 40.7 um in column 5) lets the nets
-  between the west field and the east cross on M2 and M4, since only M6
-  runs east to west over a macro. A soft blockage over each column's span,
-  halos included, keeps global placement out of the corridors.
-  Legalization may still put repair buffers there.
+  19 um (124.74 - 21.6 - 84.0 um, and 40.7 um in column 3) lets the nets
+  between the fields cross on M2 and M4, since only M6 runs east to west
+  over a macro. A soft blockage over each column's span, halos included,
+  keeps global placement out of the corridors. Legalization may still put
+  repair buffers there.
 
 The columns are short because tall ones overflowed. An earlier floorplan
 of release 1.0 had four columns, with two banks over each residual macro,
 a stack of 127.2 um that left a gap of 13 um in the 140.40 um core. Run5's
 congestion estimate after placement overflowed by 12,969 there, at the
 first column and at the west field's east edge. Run6, the first with the
-short columns, had no overflow. The derivative's corridors of about 19 um
-are narrower than release1's 34.8 um but wider than that gap.
-Release11c, the derivative's release run, built synthesis, placement and
-clock tree databases identical to those of release11b, the run before it.
-Its global route ended without overflow after one extra iteration, using
-19.4% of the derated tracks. M2 (35.6%) and M3 (33.3%) are the fullest
-layers, and M4, which the crossing nets share with M2, is at 18.6%. Its
-congestion map (``5_1_grt_congestion.png``) shows the fullest GCells in
-the west field, and the corridors less full than the field. Detailed
-routing left no violation, and the final block holds 486,567 um of wire,
-against 742,712 um in release1.
+short columns, had no overflow.
+
+Release13's global route ended without overflow after one extra
+iteration, using 18.4% of the derated tracks against 19.4% on release12's
+floorplan (fp13ref), with 567,278 um of wire against 592,869 um. M2
+(34.2%) and M3 (32.7%) are the fullest layers. M4, which the crossing
+nets share with M2, is at 15.1%, and M6, the only layer that runs east to
+west over the macros, at 21.8%. Its congestion map shows the fullest
+GCells in a north to south band of the west field about 10 um from the
+west pins, where ``west_stage``'s input registers stand, and the corridors
+and the fields' edges less full than the fields.
+Detailed routing left no violation, and the final block holds 461,865 um
+of wire, against 486,567 um in release12 and 742,969 um in release1.
 
 Every macro keeps a 2 um halo free of cells. A soft blockage 4 um deep in
 front of each pin edge keeps global placement out, so that the hold buffers
-(about five a pin, since the fakeram inputs need 50 ps of hold) and the
-output registers can be legalized next to the pins. The floorplan stage
-stops when a channel is narrower than 14 um, since the tapped rows in it
-need that width, and when a column does not fit the core height. Taps are
-placed every 25 um.
+(up to five a pin, since the fakeram inputs need 50 ps of hold) and the
+output registers can be legalized next to the pins. Release13 needs far
+fewer: 450 hold buffers in chains that end at one of the 1,002 macro
+inputs. The floorplan stage
+stops when a field is narrower than 14 um, since the tapped rows in it
+need that width, when the fields would be 50% full or more, and when a
+column does not fit the core height. Taps are placed every 25 um.
+
+The arrangement costs a little hold repair. The tree stage of release13
+adds 6,943 hold buffers in func and 675 in shift, against 6,905 and 371 on
+release12's floorplan (fp13ref), and 450 of them are in chains that end at
+a macro pin, against 412. The largest changes are in front of flops of
+``east_format`` (756 against 412) and ``act_cost`` (2,107 against 1,853),
+while ``west_stage`` (393 against 647) and the engine (193 against 446)
+need fewer.
 
 Pins
 ~~~~
@@ -1215,30 +1416,32 @@ edges.
    * - edge
      - ports, in order
      - layers
-     - span (release1)
+     - span (release13)
    * - west
      - ``west_hdr_valid``, ``west_hdr``, ``west_pix_valid``, ``west_pix``
        (226 pins)
      - M4, M6
-     - north to south, y 139.7 to 5.0 um
+     - north to south, y 124.0 to 5.0 um
    * - east
      - ``east_valid``, ``east_side``, ``east_data`` (145 pins)
      - M4, M6
-     - north to south, y 139.7 to 5.0 um
+     - north to south, y 124.0 to 5.0 um
    * - north
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
        ``reg_ack``, ``reg_rdata``, ``rst_reg_n``, ``reg_clk``,
        ``rst_core_n``, ``core_clk`` (83 pins)
      - M5, M7
      - west to east, from 15% of the core width to 5 um short of the west
-       field's east end (x 44.6 to 125.4 um)
+       field's east end (x 40.1 to 54.2 um)
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (34 pins)
      - M5, M7
      - west to east, from 10% of the core width to 5 um short of the west
-       field's east end (x 30.3 to 125.4 um)
+       field's east end (x 27.5 to 54.2 um)
 
-``core_clk`` ends the north row, near the middle of the core's flops.
+``core_clk`` ends the north row, at x 54.2 um over the west field. The
+core's flops have their centre at x 136 um in release13, so the clock
+enters west of them, and the tree's first buffers carry it to the middle.
 
 Power grid
 ~~~~~~~~~~

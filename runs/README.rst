@@ -611,6 +611,16 @@ A record of each run that decided something follows the table.
      - 
      - 
      - port registers +42.3, stopped, +24.6/+30.9, the same, and -24.0 to +25.4 ps at SS and -13.6 to +21.7 ps at FF (tree13f, committed as 07a128d); see tree13.rst
+   * - release13
+     - 07a128d to global route, 5dff20d from the ECO rounds, fresh clone; the release run of 1.3
+     - 8
+     - synthesis to sign-off
+     - +22.91 (sign-off)
+     - 0
+     - +7.01 (sign-off, FF)
+     - 0
+     - 0
+     - 63,093 cells, 33,313 um2 die, engine field 95.8%; first pass SIGNOFF FAIL on clock slew (2 pins at 61.2 ps), then the ECO's clock sink step; SIGNOFF OPEN with 26 passed, only mutants open (23 of 30); ``--release`` SIGNOFF FAIL on mutants alone, 28 passed with the lock; own checks 9 of 10 (net capacitance 57.7%); 2 h 43 min; see release13.rst
 
 Records
 -------
@@ -669,3 +679,6 @@ Records
   byte for byte after the flow's cleanups; the memory plan check catches
   six of the nine mutant survivors on the RTL, but cannot count in
   sign-off.
+* ``release13.rst``: the release run of 1.3 on the new floorplan, with the
+  ECO's clock sink step after a first pass that failed on two clock pins;
+  every check that release12 passed passes.

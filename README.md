@@ -8,101 +8,102 @@ Hadamard cost, and sends east either the palette decision with palettes and
 indices or the residuals of the cheaper domain. It is one flat level,
 `salmon_pal`, on ASAP7 at 1.0 GHz, with 11 SRAM macros.
 
-![salmon_pal routed, release12, whose final database equals release11c's: cells by unit, macros and the core_clk tree](runs/release11c_routed.png)
+![salmon_pal routed, release13: cells by unit, macros, the core_clk tree and the engine's field outlined](runs/release13_routed.png)
 
-This is **release 1.2**, commit 2353ace, measured by the run release12
-(`runs/release12.rst`). It is derivative 1.1's design, a drop-in
-replacement for release 1.0 with the same function, ports, slot of 1,536
-cycles and latency of 1,264 cycles, and one palette engine for the three
-node depths where release 1.0 had three. Depth 8 runs in line with arrival
-and depths 16 and 32 are read back from the originals after the ingest
-window, as the specification's Schedule section describes. It has 54,132
-cells after synthesis against release 1.0's 88,108, and a die of 258.12 x
-129.06 um (33,313 um2) against 41,888 um2.
+This is **release 1.3**, commit 5dff20d, measured by the run release13
+(`runs/release13.rst`), whose stages ran at 07a128d up to global route and
+at 5dff20d from the ECO rounds on. No file that a stage reads differs
+between the two for the stages up to global route, and later commits
+change documents, run records and the list of misses only. It is derivative 1.1's design, a drop-in replacement for
+release 1.0 with the same function, ports, slot of 1,536 cycles and
+latency of 1,264 cycles, and one palette engine for the three node depths.
+It has 54,132 cells after synthesis and a die of 258.12 x 129.06 um
+(33,313 um2), as release 1.2.
 
-Release 1.2 changes no logic of release 1.1. `salmon_pal` now stops
-elaboration at a `COLUMNS` width where its one engine misses the chain
-schedule, the reset X testbench in `tb/` is the derivative's, the flow
-reads its routed-stage margin and its shift constraints through one
-procedure, and a new own check holds every macro access of every bench
-run to the specification's pass plan. Synthesis at `COLUMNS` 8 gives
-release 1.1's netlist byte for byte, and release12's databases from the
-floorplan to the last ECO round are byte-identical to release11c's.
+Release 1.3 changes the floorplan, not the RTL, the testbench or the
+limits, and synthesis gives release 1.2's netlist. The floorplan is drawn
+from the traffic between the units and the macros, which the
+specification's Floorplan section tabulates: the palette engine holds the
+west field beside `west_stage`, in front of the originals that it writes
+and reads back, the node store and index column follows the predictor
+field, and the residuals stand beside the east strip, between `act_cost`
+and `east_format`. Placement keeps 95.8% of the engine's cell area in its
+field, and the floorplan check fails below 90%. Four arrangements were
+judged at placement and global route against release 1.2's floorplan
+(`runs/floorplan13.rst`); the one taken closes placement at 0.0 ps
+against -23.1 ps with 5.3% less placed wire. The tree stage now feeds late
+port register leaves from a nearer branch (`runs/tree13.rst`), and the
+ECO gives register clock pins over the 60 ps sink limit a buffer of their
+own (`runs/release13.rst`).
 
-The block is **not signed off**. Release12, a `make signoff` from a fresh
-clone with an empty build folder (1 hour 56 minutes on 15 cores), gave SIGNOFF
-OPEN with 27 checks passed, the lock among them, and mutants the only
-open one. `signoff run --release` on the same build gave SIGNOFF FAIL with 28
-checks passed and mutants the only failed one.
-The clone ran the stages up to the last ECO round at 5ada647 and moved to
-2353ace before the finish stage. No file that those stages read differs
-between the two commits, and at 2353ace `make finish` and `make handoff`
-ran no stage. Later commits change documents and run records, and give
-the reset-in-pass and memory plan checks one shared Verilator build
-(d8727fa), after which both gave the same results as in release12.
+The block is **not signed off**. Release13, a `make signoff` from a fresh
+clone with an empty build folder, gave SIGNOFF OPEN with 26 checks passed
+and mutants the only open one; the clone had no lock folder beside it, so
+the lock was not applicable there. `signoff run --release` on the same
+build gave SIGNOFF FAIL with 28 checks passed, the lock among them, and
+mutants the only failed one. The run took 2 hours 43 minutes, of which
+about 50 minutes went to a first pass that failed sign-off on the clock
+slew of two registers (61.2 ps against 60 ps) and to its restart from the
+ECO rounds with the fix.
 
-What is closed, from release12: timing in both modes at SS, TT and FF
-(setup +8.95 ps in func at SS, hold +7.17 ps at FF), clock slew
-(50.5 ps against 60 ps), signal slew (279.7 ps against 320 ps), port
-skew (15.0 ps against 50 ps), drc, lvs, routing, equivalence,
+What is closed, from release13: timing in both modes at SS, TT and FF
+(setup +22.91 ps in func at SS, hold +7.01 ps at FF), clock slew
+(43.6 ps against 60 ps), signal slew (285.3 ps against 320 ps), port
+skew (25.3 ps against 50 ps), drc, lvs, routing, equivalence,
 gate-level simulation, crossings, IR drop, power, the size check, the
-outline goal, coverage (99.76% of lines, 99.23% of branches), and
-these own checks: scan shift and balance, SLVT share, pre-route slack
+outline goal, coverage (99.76% of lines, 99.23% of branches), and these
+own checks: scan shift and balance, SLVT share, pre-route slack
 correlation, the port registers within the specification's 30 ps (worst
-+15.0 ps), the reset X check, core resets inside the read-back passes,
-the memory plan and the hand-off views' read-back. Every check that
-release 1.1 passed passes.
++26.4 ps at FF), the reset X check, core resets inside the read-back
+passes, the memory plan and the hand-off views' read-back. The floorplan
+check passes on the placed database, with its new engine field item.
+Every check and own check that release 1.2 passed passes.
 
 What is open, the first two in `signoff/pending` with their figures and causes:
 
 - mutants, 23 of 30 caught against 26 needed, with 18 of 20 in control, on
-  the derivative's draw. The memory plan check catches six of the nine
-  survivors (18, 24, 106, and 5, 21, 108 on the SRAM wrappers' read data),
-  but it binds into the design, which sign-off's bench may not do, so it
-  runs as an own check and does not count. Listed as a bench file in a
-  trial, it brought sign-off's count to 25 of 30, since the mutant runs
-  flatten the wrappers. The other three change no output and no access
-  that the specification fixes: a clock gate's reset term, and two that
-  change only which free predictor slot an image takes.
-- the net capacitance correlation, 56.3% of 4,987 long nets within 10% of
-  extracted against 90% (release 1.0: 60.5%), after three estimates on
+  the derivative's draw, unchanged since 1.1. The memory plan check
+  catches six of the nine survivors but binds into the design, which
+  sign-off's bench may not do, so it runs as an own check and does not
+  count. The other three change no output and no access that the
+  specification fixes.
+- the net capacitance correlation, 57.7% of 4,694 long nets within 10% of
+  extracted against 90% (release 1.2: 56.3%), after three estimates on
   release 1.0 (`runs/netcap3.rst`).
 - `COLUMNS` widths 13, 15 and 16, which the requirements accept, stop at
   elaboration, because one palette engine misses the predictor chain's
-  schedule there (design review row E1). The two-engine fallback for them
-  is not built.
+  schedule there (design review row E1).
 
 ## Targets
 
-Figures are from release12, the release run at commit 2353ace, unless the
-row names another run or commit. Release12's databases are byte-identical
-to release11c's from the floorplan to the last ECO round.
+Figures are from release13, the release run of 1.3, unless the row names
+another run or commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, placed, ideal clock | WNS within 5% of the period (-50 ps) before routing | -23.1 ps with the flow's 50 ps placement margin added to the 30 ps uncertainty, one endpoint under -1 ps | release12 placement |
-| core_clk after the clock tree, placement estimate | 0 ps | setup +4.1 ps at SS with the 15 ps tree margin; hold +14.7 ps at SS, +6.1 ps at FF | release12 tree stage |
-| global routing | no overflow | 0 overflow; setup -5.3 ps at SS with the 10 ps margin, on the GCell-priced estimate | release12 global route |
-| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +8.95 ps at SS (func); hold +7.17 ps at FF; clock slew 50.5 ps (limit 60 ps at TT), signal slew 279.7 ps (limit 320 ps) | release12 sign-off run |
-| port registers against the mean clock arrival | within 30 ps | core_clk worst +15.0 ps at SS, every one of 372 within 30 ps at SS, TT and FF; reg_clk within 3.2 ps; sign-off's port skew 15.0 ps (its limit 50 ps) | release12, `scripts/port_registers.tcl` and sign-off run |
-| first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release12 sign-off run, bench |
-| throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release12 sign-off run, workload |
+| core_clk at SS, placed, ideal clock | WNS within 5% of the period (-50 ps) before routing | no negative slack (worst +2.9 ps) with the flow's 50 ps placement margin added to the 30 ps uncertainty; release12's floorplan -23.1 ps | release13 placement, slack correlation check |
+| core_clk after the clock tree, placement estimate | 0 ps | setup +2.7 ps at SS with the 15 ps tree margin; hold +11.2 ps at SS, +3.9 ps at FF | release13 tree stage |
+| global routing | no overflow | 0 overflow; setup +7.7 ps at SS with the 10 ps margin, on the GCell-priced estimate | release13 global route |
+| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +22.91 ps at SS (func); hold +7.01 ps at FF; clock slew 43.6 ps (limit 60 ps at TT), signal slew 285.3 ps (limit 320 ps) | release13 sign-off run |
+| port registers against the mean clock arrival | within 30 ps | core_clk worst +26.4 ps at FF, every one of 373 within 30 ps at SS, TT and FF; sign-off's port skew 25.3 ps at SS (its limit 50 ps) | release13, `scripts/port_registers.tcl` and sign-off run |
+| first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release13 sign-off run, bench |
+| throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release13 sign-off run, workload |
 | predictor chain | chain end by slot cycle 1,255, so that `pal_decide` has the 32x32 rate by 1,251 | 1,033 at the latest legal arrival, 1,237 at the worst palette CU, at `COLUMNS` 8 | `scripts/chain_timing.sh` at 1685ded |
 | compare columns | planned 12, accepted 8 to 16 | built at 8; 8 to 12 and 14 supported, 13, 15 and 16 stop at elaboration (missed) | elaboration of the RTL at b30fc37 by `read_slang` with `COLUMNS` 7, 8 and 12 to 17 |
-| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 544 to 545 flops (0.2%), a shift simulation of 801 cycles on the final netlist | release12, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
-| outline and starting utilization | 2:1, 52%, die below release 1.0's 41,888 um2 | 258.12 x 129.06 um die (33,313 um2), 52.0% | release12 floorplan and sign-off goals |
-| SLVT share | at most 28% of cells | 0 of 63,479 cells | release12, `scripts/slvt_share.tcl` |
-| no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 83 control items in each state check, 0 unknown | release12, `scripts/reset_x_check.sh` |
-| core reset inside the read-back passes | the first CU after it as after any reset | 10 cuts in cycles 387 to 908 and in short CUs, 0 mismatches | release12, `scripts/reset_in_pass.sh` |
-| memory traffic | every macro access as the pass plan and the Memories section state | 8 of 8 bench runs on the RTL, 145 CUs, 551,556 macro accesses and 212,936 wrapper reads, 0 misses | release12, `scripts/memory_plan_check.sh` |
-| cells | about 50,000 in the requirements' estimate | 54,132 after synthesis at `COLUMNS` 8 (60,733 at 12; sign-off's own count is 54,121), 63,479 after routing | release12 synthesis and sign-off run |
+| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 544 to 545 flops (0.2%), a shift simulation of 801 cycles on the final netlist | release13, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
+| outline and starting utilization | 2:1, 52%, die below release 1.0's 41,888 um2 | 258.12 x 129.06 um die (33,313 um2), 52.0% | release13 floorplan and sign-off goals |
+| SLVT share | at most 28% of cells | 0 of 63,093 cells | release13, `scripts/slvt_share.tcl` |
+| no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 83 control items in each state check, 0 unknown | release13, `scripts/reset_x_check.sh` |
+| core reset inside the read-back passes | the first CU after it as after any reset | 10 cuts in cycles 387 to 908 and in short CUs, 0 mismatches | release13, `scripts/reset_in_pass.sh` |
+| memory traffic | every macro access as the pass plan and the Memories section state | 8 of 8 bench runs on the RTL, 145 CUs, 551,556 macro accesses and 212,936 wrapper reads, 0 misses | release13, `scripts/memory_plan_check.sh` |
+| cells | about 50,000 in the requirements' estimate | 54,132 after synthesis at `COLUMNS` 8 (60,733 at 12; sign-off's own count is 54,121), 63,093 after routing | release13 synthesis and sign-off run |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
-| static IR drop | 3% per rail | VDD 1.63%, VSS 1.30% (SRAM power as stated in the limits, so an estimate) | release12 sign-off run |
-| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 56.3% of 4,987 nets on the GCell-priced global route estimate, worst layers M4 39.7% of 905 and M6 41.2% of 1,386; release1 read 60.5% | release12, `scripts/net_cap_correlation.tcl`; missed |
-| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement -23.1 and +67.4 ps, tree +4.1 and +57.4 ps, global route -5.3 and +76.9 ps, against routed +8.9 and +86.3 ps | release12, `scripts/slack_correlation.tcl` |
-| hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release12, `scripts/handoff_readback.tcl` |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30 (missed) and 18 of 20 | release12 sign-off run; listed in `signoff/pending` |
-| coverage | 90% of lines and branches | 99.76% of lines, 99.23% of branches | release12 sign-off run, and in CI |
+| static IR drop | 3% per rail | VDD 1.46%, VSS 1.44% (SRAM power as stated in the limits, so an estimate) | release13 sign-off run |
+| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 57.7% of 4,694 nets on the GCell-priced global route estimate, worst layers M7 20.0% of 5, M4 38.7% of 646 and M6 40.6% of 1,322; release12 read 56.3%, release1 60.5% | release13, `scripts/net_cap_correlation.tcl`; missed |
+| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement +2.9 and +61.0 ps, tree +2.7 and +55.2 ps, global route +7.7 and +71.4 ps, against routed +22.9 and +79.1 ps | release13, `scripts/slack_correlation.tcl` |
+| hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release13, `scripts/handoff_readback.tcl` |
+| mutants | 26 of 30, 14 of 20 in control | 23 of 30 (missed) and 18 of 20 | release13 sign-off run; listed in `signoff/pending` |
+| coverage | 90% of lines and branches | 99.76% of lines, 99.23% of branches | release13 sign-off run, and in CI |
 
 `COLUMNS` is 8, the smallest compare width the requirements accept and
 the one nearest their estimate of about 50,000 cells: synthesis gives
@@ -111,11 +112,17 @@ unit by unit in its section on size. No function was cut to reach it.
 
 Known weaknesses, none of which fails a check:
 
-- Timing-driven placement moves the palette engine out of the channel
-  between the originals and the index store, into the west field beside
-  act_cost. The read-back data then crosses the die to the engine, and two
-  of those nets reached 308 and 335 ps of slew on release11b until the ECO
-  buffered them.
+- Only the engine's place is held by a check. The other units go where
+  timing pulls them: `east_format` lies beside the index pair rather than
+  in the east strip sized for it, `act_cost` fills the east strip, and a
+  few registers of the node drain and the predictor sit among the engine's
+  cells, two of whose nets needed an ECO slew buffer (release13).
+- Predictor banks 0 and 3 face away from `pal_predictor`, so its bank nets
+  are 48% longer than on release 1.2's floorplan (longest 205.2 um).
+  Moving bank 0 over the index pair was not tried (design review row F2).
+- The port registers keep 3.6 ps to the specification's 30 ps at FF
+  (release 1.2: 15.0 ps), after the tree stage's change for the west edge.
+- The tree stage adds 675 shift hold buffers against release 1.2's 371.
 - The predictor's branch for a fourth free image slot cannot be reached,
   since at most two slots are in use when a node starts. It stays in the
   RTL as dead code.
@@ -159,6 +166,8 @@ library only.
 | `make finish` | fill, final database, netlist, SPEF, the SDC of each mode, LEF, Liberty at SS, TT and FF, and the GDS streamed by KLayout with a run-time copy of the platform's technology file, which holds the layer numbers |
 | `make handoff` | gathers the hand-off views from the final database into `build/salmon_pal/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chains) and reads them back as a top would, against the block's own timing at SS and FF |
 | `make signoff` | the whole `signoff run`, the hand-off views and the project's own checks |
+| `make traffic` | the placed length of the nets between the units and the macro groups (the specification's traffic table) |
+| `make pictures` | the placed and final layout pictures, cells by unit, with the engine's field outlined |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `signoff run signoff/salmon_pal.toml --only lock,design,bench` runs the
@@ -168,7 +177,8 @@ Each stage saves its database and runs again only when the content of its
 inputs changes. Each flow stage also runs at a thread count fixed in the
 Makefile (`PLACE_THREADS`, `CTS_THREADS` and so on), because placement,
 the tree, routing and the repairs repeat exactly only at one count. A clean
-`make signoff` took 1 hour 56 minutes on 15 cores (release12), and a stage's
+`make signoff` took 1 hour 56 minutes on 15 cores (release12), and release13's
+stages add up to about 1 hour 50 minutes; a stage's
 time is in its run record. The flow itself is described in the flow plan,
 the views and how a top uses them in the integration notes, and the
 estimates against extraction in the correlation report, all in `doc/`.
@@ -199,6 +209,18 @@ at 8 unchanged. Release 1.0's RTL stays frozen at ea79067.
 | `signoff/` | the sign-off configuration, the locked limits and the list of misses |
 | `doc/` | specification, interface, integration notes, flow plan, correlation report, design review |
 | `runs/` | run table, run records and layout pictures |
+
+## Release 1.2
+
+Release 1.2 is commit 2353ace, measured by the run release12
+(`runs/release12.rst`), a `make signoff` from a fresh clone (1 hour 56
+minutes) whose databases are byte-identical to release 1.1's. It is **not
+signed off**: SIGNOFF OPEN with 27 checks passed and mutants the only open
+one, and `signoff run --release` failed on mutants alone. Setup +8.95 ps in
+func at SS, hold +7.17 ps at FF, port skew 15.0 ps, die 33,313 um2. Own
+checks passed 9 of 10, with the net capacitance correlation missed at
+56.3%. It added the `COLUMNS` elaboration stop and the memory plan check
+to 1.1. Its floorplan gave the engine a field that placement did not keep.
 
 ## Release 1.1
 
