@@ -41,8 +41,10 @@ hand-off             18:34:14   1.2      read-back PASS
 own checks           18:41:35   7.4      9 of 10 pass
 ===================  =========  =======  ===============================================
 
-The floorplan stage ran beside CI's check of the same commit, which
-slowed it (3.1 minutes in release12).
+The floorplan stage took 7.9 minutes against release12's 3.1, and 8.4
+minutes alone in CI's run of 3a07ebb. The new stage traces the register
+cones of nine units in Tcl where release12's traced two, which we take to
+be the added time; the stage was not profiled.
 
 From the start of the technology set-up (15:58:59) to the end of the own
 checks the run took 2 hours 43 minutes, of which the first pass from its

@@ -123,6 +123,9 @@ Known weaknesses, none of which fails a check:
 - The port registers keep 3.6 ps to the specification's 30 ps at FF
   (release 1.2: 15.0 ps), after the tree stage's change for the west edge.
 - The tree stage adds 675 shift hold buffers against release 1.2's 371.
+- The floorplan stage takes about 8 minutes against release 1.2's 3, and
+  CI's `make test` 16.6 minutes (996 s on a clean clone of 3a07ebb) against
+  about 10.
 - The predictor's branch for a fourth free image slot cannot be reached,
   since at most two slots are in use when a node starts. It stays in the
   RTL as dead code.
