@@ -69,10 +69,26 @@ if {[file exists flow/lib/scan_stitch.tcl]} {
 }
 global_connect
 
+# SPARE CELLS
+# The groups come after the scan stitch, so that no spare joins a chain, and
+# their places depend only on the floorplan, so that CI's placement has the
+# release's groups.
+set spare_plan [file exists flow/$::env(BLOCK)/spares.tcl]
+if {$spare_plan} {
+  source flow/lib/spares.tcl
+}
+
 # CI stops here and checks this database. It is legalized first, so that
 # every cell's supply pins meet the rails when the supply check traces them.
 if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
+  if {$spare_plan} {
+    insert_spares $report_dir/3_1_gplace_spares.rpt
+    global_connect
+  }
   detailed_placement
+  if {$spare_plan} {
+    fix_spares
+  }
   global_connect
   write_db $block_dir/3_1_gplace.odb
   exit
@@ -82,6 +98,14 @@ write_db $block_dir/3_1_gplace.odb
 # TIE CELLS
 repair_tie_fanout [join $tech_tie_low /]
 repair_tie_fanout [join $tech_tie_high /]
+
+# The spares' own ties are made after the design's ties are repaired, which
+# would otherwise give each tied pin a tie cell of its own.
+if {$spare_plan} {
+  insert_spares $report_dir/3_place_spares.rpt
+  global_connect
+  stage_time "spare cells"
+}
 
 # REPAIR
 # The resizer leaves nets under case analysis alone, so the scan enable would
@@ -104,6 +128,9 @@ stage_time "repair_timing"
 # Cells added by repair get their supplies here.
 global_connect
 detailed_placement
+if {$spare_plan} {
+  fix_spares
+}
 optimize_mirroring
 check_placement
 stage_time "detailed placement"
