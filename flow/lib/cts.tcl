@@ -335,6 +335,19 @@ set bound [expr {$port_register_spread_ps - 10}]
 set delay_count 0
 set split_count 0
 set split_leaves {}
+# The centre of a set of leaves, each given as {leaf offset driver}: the
+# mean place of their drivers.
+proc leaf_centre {entries} {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    lassign [[lindex $entry 2] getLocation] leaf_x leaf_y
+    set x [expr {$x + $leaf_x / double([llength $entries])}]
+    set y [expr {$y + $leaf_y / double([llength $entries])}]
+  }
+  return [list $x $y]
+}
+
 for {set round 0} {$round < 5} {incr round} {
   set changed 0
   set late_leaves {}
@@ -386,13 +399,7 @@ for {set round 0} {$round < 5} {incr round} {
   # them skips the delay that balances the tree's upper levels: a leaf fed
   # from the repeater at the clock port came 195 ps early.
   dict for {parent leaves} $late_leaves {
-    set x 0.0
-    set y 0.0
-    foreach entry $leaves {
-      lassign [[lindex $entry 2] getLocation] leaf_x leaf_y
-      set x [expr {$x + $leaf_x / double([llength $leaves])}]
-      set y [expr {$y + $leaf_y / double([llength $leaves])}]
-    }
+    lassign [leaf_centre $leaves] x y
     set feed ""
     set nearest 1e30
     set ancestor $parent
@@ -425,13 +432,7 @@ for {set round 0} {$round < 5} {incr round} {
     set size [expr {int(ceil([llength $ordered] / double($groups)))}]
     for {set first 0} {$first < [llength $ordered]} {incr first $size} {
       set group [lrange $ordered $first [expr {$first + $size - 1}]]
-      set x 0.0
-      set y 0.0
-      foreach entry $group {
-        lassign [[lindex $entry 2] getLocation] leaf_x leaf_y
-        set x [expr {$x + $leaf_x / double([llength $group])}]
-        set y [expr {$y + $leaf_y / double([llength $group])}]
-      }
+      lassign [leaf_centre $group] x y
       set split [odb::dbInst_create $block [$parent getMaster] clkbuf_port_split_$split_count]
       set split_net [odb::dbNet_create $block clknet_port_split_$split_count]
       $split_net setSigType CLOCK

@@ -277,24 +277,36 @@ repair_design -cap_margin 5
 set slow_loads [slow_loads_ps $eco_slew_goal_ps]
 set units [$block getDbUnitsPerMicron]
 set slew_buffers 0
+# The mean place of a set of pins, in database units.
+proc pin_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x / double([llength $pins])}]
+    set sum_y [expr {$sum_y + $y / double([llength $pins])}]
+  }
+  return [list $sum_x $sum_y]
+}
+
+# A buffer of the given cell at the location (um) that drives the loads,
+# named as given. With one load the resizer takes the net from the pin.
+proc buffer_loads {cell loads location buffer_name net_name} {
+  set options [list -buffer_cell $cell -load_pins $loads -location $location \
+    -buffer_name $buffer_name -net_name $net_name]
+  if {[llength $loads] > 1} {
+    lappend options -net [get_nets -of_objects [lindex $loads 0]]
+  }
+  return [insert_buffer {*}$options]
+}
+
 dict for {net loads} $slow_loads {
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   if {$driver eq ""} continue
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
-  set x1 0.0
-  set y1 0.0
-  foreach pin $loads {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set x1 [expr {$x1 + $x / double([llength $loads])}]
-    set y1 [expr {$y1 + $y / double([llength $loads])}]
-  }
+  lassign [pin_centre $loads] x1 y1
   set location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
-  set options [list -buffer_cell $eco_slew_buffer -load_pins $loads -location $location \
-    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers]
-  if {[llength $loads] > 1} {
-    lappend options -net $net
-  }
-  set buffer [insert_buffer {*}$options]
+  set buffer [buffer_loads $eco_slew_buffer $loads $location eco_slew_$slew_buffers eco_slew_net_$slew_buffers]
   puts [format "eco: %s, %d loads over the slew goal, buffered by %s at (%.1f, %.1f)" [get_full_name $net] [llength $loads] \
     [get_full_name $buffer] {*}$location]
   incr slew_buffers
@@ -310,20 +322,10 @@ foreach pin $slow_sinks {
   dict lappend by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
 }
 dict for {name pins} $by_leaf {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x / double([llength $pins])}]
-    set sum_y [expr {$sum_y + $y / double([llength $pins])}]
-  }
+  lassign [pin_centre $pins] sum_x sum_y
   set location [list [expr {$sum_x / $units}] [expr {$sum_y / $units}]]
-  set options [list -buffer_cell [lindex $clock_tree_buffers 0] -load_pins $pins -location $location \
-    -buffer_name eco_clkbuf_$sink_buffers -net_name eco_clknet_$sink_buffers]
-  if {[llength $pins] > 1} {
-    lappend options -net [get_nets -of_objects [lindex $pins 0]]
-  }
-  set buffer [insert_buffer {*}$options]
+  set buffer [buffer_loads [lindex $clock_tree_buffers 0] $pins $location eco_clkbuf_$sink_buffers \
+    eco_clknet_$sink_buffers]
   [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
   puts [format "eco: %s, %d register clock pins over %d ps, buffered by %s at (%.1f, %.1f)" $name [llength $pins] \
     $clock_sink_slew_ps [get_full_name $buffer] {*}$location]
