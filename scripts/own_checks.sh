@@ -76,6 +76,10 @@ run_check memory_plan "memory plan" WORK_DIR="$work/memory_plan" \
   timeout $time_limit scripts/memory_plan_check.sh $fault_option
 run_check port_registers "port registers" WORK_DIR="$work/port_registers" \
   timeout $time_limit tclsh scripts/port_registers.tcl
+run_check spares_placed "spare cells, placed" STAGE_DB="$BLOCK_DIR/3_place.odb" \
+  timeout $time_limit $openroad scripts/check_spares.tcl
+run_check spares_final "spare cells, final" STAGE_DB="$BLOCK_DIR/6_final.odb" \
+  timeout $time_limit $openroad scripts/check_spares.tcl
 run_check handoff_readback "hand-off read-back" WORK_DIR="$work/handoff_readback" REPORT="$work/handoff_readback.rpt" \
   timeout $time_limit tclsh scripts/handoff_readback.tcl
 
