@@ -47,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 finish handoff signoff pictures traffic ci-flow cases test tech FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 finish handoff signoff metal signoff-metal pictures traffic ci-flow cases test tech FORCE
 
 all: place
 
@@ -88,8 +88,8 @@ $(BLOCK_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 # PLACEMENT
 place: $(BLOCK_DIR)/3_place.odb
 
-PLACE_INPUTS = $(BLOCK_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/common.tcl \
-  $(wildcard flow/$(BLOCK)/place.tcl) flow/$(BLOCK)/setup.tcl scripts/layout_image.py \
+PLACE_INPUTS = $(BLOCK_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/common.tcl \
+  $(wildcard flow/$(BLOCK)/place.tcl flow/$(BLOCK)/spares.tcl) flow/$(BLOCK)/setup.tcl scripts/layout_image.py \
   $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
 
 $(STAMPS)/place: $(BLOCK_DIR)/2_floorplan.odb FORCE
@@ -188,7 +188,7 @@ $(BLOCK_DIR)/5_5_eco.odb: $(STAMPS)/eco3
 # FINAL DATABASE, GDS AND HAND-OFF VIEWS
 finish: $(BLOCK_DIR)/6_final.gds
 
-FINISH_INPUTS = $(BLOCK_DIR)/5_5_eco.odb flow/lib/finish.tcl flow/lib/common.tcl \
+FINISH_INPUTS = $(BLOCK_DIR)/5_5_eco.odb flow/lib/finish.tcl flow/lib/gds.tcl flow/lib/common.tcl \
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(CONSTRAINTS)
 
 $(STAMPS)/finish: $(BLOCK_DIR)/5_5_eco.odb FORCE
@@ -227,6 +227,28 @@ signoff: $(BLOCK_DIR)/6_final.gds
 	-$(MAKE) handoff
 	THREADS=$(CHECK_THREADS) scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log
 
+# METAL-ONLY CHANGE
+# A change that takes spare cells of the release's base, in its own build
+# folder, and its sign-off against the release's final database.
+METAL_DIR := build/$(BLOCK)_metal
+METAL_INPUTS = $(BLOCK_DIR)/6_final.odb flow/lib/eco_metal.tcl flow/lib/gds.tcl flow/lib/spares.tcl flow/lib/common.tcl \
+  flow/$(BLOCK)/metal_change.tcl flow/$(BLOCK)/spares.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/setup.tcl \
+  $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
+
+metal: $(METAL_DIR)/6_final.gds
+
+$(METAL_DIR)/stamps/metal: $(BLOCK_DIR)/6_final.gds FORCE
+	$(call stamp,$(METAL_INPUTS),openroad -version)
+
+$(METAL_DIR)/6_final.gds: $(METAL_DIR)/stamps/metal
+	@mkdir -p $(METAL_DIR)/logs
+	METAL_DIR=$(METAL_DIR) $(call openroad_at,$(ROUTE_THREADS)) flow/lib/eco_metal.tcl 2>&1 | tee $(METAL_DIR)/logs/metal.log
+
+signoff-metal: $(METAL_DIR)/6_final.gds
+	-signoff run signoff/$(BLOCK)_metal.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(BLOCK)_metal 2>&1 | tee $(METAL_DIR)/logs/signoff.log
+	STAGE_DB=$(METAL_DIR)/6_final.odb SPARES_USED=$(METAL_DIR)/spares_used.txt \
+	  $(call openroad_at,$(CHECK_THREADS)) scripts/check_spares.tcl 2>&1 | tee $(METAL_DIR)/logs/check_spares.log
+
 # PICTURES
 # Drawn from the databases that the build holds, so no stage runs for them.
 LAYOUT_IMAGE = openroad -python -no_splash -exit scripts/layout_image.py
@@ -262,5 +284,7 @@ test:
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml --early $(BLOCK_DIR)/3_1_gplace.odb --out build/ci/early
 	STAGE_DB=$(BLOCK_DIR)/3_1_gplace.odb $(OPENROAD) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
+	STAGE_DB=$(BLOCK_DIR)/3_1_gplace.odb $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
+	STAGE_DB=$(BLOCK_DIR)/3_1_gplace.odb $(OPENROAD) scripts/check_spares_fault.tcl 2>&1 | tee $(LOGS)/check_spares_fault.log
 
 FORCE:

@@ -84,6 +84,8 @@ eco3       the same, round 3 (shift)         12        ``5_5_eco.odb``, SPEF aft
 finish     ``flow/lib/finish.tcl``           12        ``6_final`` database, netlist, SPEF, GDS, LEF,
                                                        Liberty (SS, TT, FF) and SDC (func, shift)
 handoff    ``scripts/handoff_readback.tcl``  4         ``handoff/`` and ``readback.rpt``
+metal      ``flow/lib/eco_metal.tcl``        10        ``build/salmon_pal_metal``: ``6_final`` database,
+                                                       netlist, GDS, report
 signoff    ``signoff run``, own checks       -j 10, 4  ``build/signoff/salmon_pal``, ``own_checks.txt``
 =========  ================================  ========  ===================================================
 
@@ -148,6 +150,13 @@ Placement with scan stitch
   describes. Release11: 8,625 core_clk and 87 reg_clk flops in 16 chains
   of 544 to 545, the reg_clk flops ending chain 5 (release1: 10,467 flops,
   chains of 654 to 655).
+* The spare groups of the specification's Spare cells section go in after
+  the design's tie cells are repaired (``flow/lib/spares.tcl``, with the
+  plan in ``flow/salmon_pal/spares.tcl``). Their places are computed from
+  the floorplan alone, so CI's placement, which inserts them before its
+  legalization, has the same 72 groups. ``reports/3_place_spares.rpt``
+  lists their centres. The stage's legalization seats them, and they are
+  ``FIRM`` from then on.
 * Ports are buffered and slew is repaired with the case analysis on
   ``scan_en`` and ``test_mode`` lifted, because the resizer leaves nets
   under case analysis alone and the scan enable would stay unbuffered.
@@ -392,6 +401,39 @@ describe. Release1's finish read setup +4.4 ps and hold +7.7 ps at SS,
 and hold +6.9 ps at FF, in 3.4 minutes. Release11c's finish read setup
 +8.9 ps and hold +18.6 ps at SS, and hold +7.2 ps at FF, in 3.0 minutes,
 1.7 of them up to the GDS.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+``make metal`` runs ``flow/lib/eco_metal.tcl`` on the release's final
+database and writes ``build/salmon_pal_metal``. The change is
+``flow/salmon_pal/metal_change.tcl``; the stage as written re-drives the
+net that it names with the two spare buffers of the complete group nearest
+to the net's loads, half of the loads on each.
+
+* Edit session: the release's ``6_final.odb``, both corners and the routed
+  constraints. The spares that the change takes lose dont_touch, their
+  inputs leave their tie nets and join the net, and the loads move to the
+  buffers' new nets. The nets whose pins changed (the net, the tie net and
+  the two new nets) lose their wires inside ``global_route
+  -start_incremental`` and ``-end_incremental``. No cell is created, moved
+  or resized, and the fill is not touched. The spares taken are listed in
+  ``spares_used.txt``.
+* Route session: ``detailed_route`` on the edited database, in a session of
+  its own as in the ECO rounds, with the same bound of 30 rounds.
+* Views session: the final database, DEF, netlist, extraction with the
+  timing of both corners and the changed net's driver, and the GDS by the
+  finish stage's procedure (``flow/lib/gds.tcl``).
+
+``make signoff-metal`` runs ``signoff run signoff/salmon_pal_metal.toml``
+and the spare check with the used spares named. The configuration
+includes the locked limits and the release's settings
+(``signoff/salmon_pal.common.toml``), and its ``[frozen]`` keeps
+``base_layers``, ``logic``, ``ports``, ``pins``, ``pin_order`` and
+``outline`` against the release's final database, with M1 to M7 and V1 to
+V6 free. The frozen check's figures (cells added and moved, nets rerouted)
+show what the change touched. A rehearsal is not a release: its figures
+stay in its own run record.
 
 Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~

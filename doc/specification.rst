@@ -1531,6 +1531,198 @@ The block's limit counts from its own M9 pins. In the chip the drop of the
 chip grid up to those pins adds to it, so the chip's limit is shared between
 the levels.
 
+Spare cells
+-----------
+
+The base carries groups of spare cells, so that a change after the masks
+are made can be done in the metal and via layers alone. The change that the
+groups are sized for is about 30 cells of register-port or control logic,
+anywhere in the block. The flow's plan is ``flow/salmon_pal/spares.tcl``,
+its insertion ``flow/lib/spares.tcl``, its check
+``scripts/check_spares.tcl``, and its metal-only stage
+``flow/lib/eco_metal.tcl``.
+
+Group mix
+~~~~~~~~~
+
+Each group holds 19 cells. The mix follows the classes of change that the
+RTL is likely to need:
+
+* Register-port fields and status bits: a register with the design's reset,
+  a write-enable mux and read-back terms. Every register of the design but
+  the four reset synchronizer flops is a scan flop (``SDFHx1``, LVT) with a
+  synchronous reset from the synchronized reset, so a reset register is a
+  spare flop and an ``AND2`` on its data. A sticky status bit is a flop, an
+  ``AND2`` for the reset and an ``OR`` of the old bit and the event, which is
+  a ``NOR2`` and an inverter, or an ``OAI22``.
+* A compare or a mux on a data bit: ``XOR2`` for one bit of an equality,
+  ``NAND2`` and ``NOR2`` to gather bits, and ``AO22`` as a 2:1 mux with an
+  inverter on its select.
+* A term in a control state machine: ``NAND2``, ``NOR2``, ``AOI22``,
+  ``OAI22`` and inverters.
+* A long net re-driven: two ``BUFx6f``, or an inverter pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 14 36
+
+   * - kind
+     - cell
+     - count
+     - inputs on
+     - reason
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - ``tlo0``
+     - the design's register cell and Vt, so a new register has the
+       design's clock-to-output and hold
+   * - and2
+     - ``AND2x2_ASAP7_75t_R``
+     - 2
+     - ``tlo1``
+     - the synchronous reset term of each flop
+   * - inv
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - ``thi``
+     - polarity, a mux select, or an inverter pair
+   * - nand2, nor2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - ``thi``
+     - control terms and bit gathering
+   * - aoi22, oai22
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - ``tlo1``, ``thi``
+     - two-level terms in one cell
+   * - xor2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - ``tlo1``
+     - a compare bit
+   * - mux
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - ``tlo1``
+     - a 2:1 mux with an inverter on its select
+   * - buf
+     - ``BUFx6f_ASAP7_75t_L``
+     - 2
+     - ``thi``
+     - re-driving a long net; LVT for drive
+   * - tlo0, tlo1, thi
+     - ``TIELOx1_ASAP7_75t_L`` (2), ``TIEHIx1_ASAP7_75t_L``
+     - 3
+     - none
+     - the group's own ties, at most 16 inputs each
+
+The gates are RVT, for leakage, as most of the design's logic is. Flops and
+buffers are LVT, as the design's registers and clock buffers are. No spare
+is SLVT, as no design cell is. Every cell is one the set-up allows: the
+``xp33`` and ``xp5`` sizes of the complex gates are left out of synthesis,
+and the spares keep to the same list.
+
+Count and area
+~~~~~~~~~~~~~~
+
+72 groups, 1,368 cells and 172.2 um2 of cell area. Against release13's
+routed cell area of 8,856 um2, fill and taps left out, that is 1.9%, inside
+the 1% to 3% that the plan allows. The check gives the figure against the
+other cells of the database that it reads. Release14's figures are in its
+run record.
+
+For a change of about 30 cells: every cell of the block has a complete
+group within 25 um, and a diamond of 32 um around any point holds about
+four, which is 8 flops with their reset gates, 16 two-input gates, 8
+complex gates and 8 buffers. A change that needs more, or more of one kind,
+takes cells from groups further off, at a longer route.
+
+Spread
+~~~~~~
+
+The group centres depend only on the floorplan, so CI's placement and the
+release's carry the same groups:
+
+* The centres start on a diamond lattice: rows 16 um apart, centres 32 um
+  apart in a row, alternate rows shifted by 16 um. No point is then more
+  than 16 um (Manhattan) from a lattice point.
+* A group may not stand on a macro or its 2 um halo, nor in the 4 um pin
+  channel in front of a macro's pins, nor within 1 um of them. A lattice
+  point that falls there moves to the nearest allowed spot within 8 um, or
+  is dropped.
+* Groups are then added, each at the allowed spot nearest to the worst
+  covered point of the placeable area, until every point is within 20 um
+  of a centre. The placeable area includes the gaps between a column's
+  macros, since legalization puts repair and clock buffers there. A gap
+  takes a group only where no spot in a field brings a point within 20 um;
+  on this floorplan the gaps between the predictor banks and the originals
+  and residuals take them.
+* Groups stand in every field that holds logic, the engine field included.
+
+The plan reaches every placeable point within 19.8 um. The limit is 25 um
+from every logic cell to the centre of a complete group; the 5 um left are
+for legalization. The check measures it from each cell's centre to the mean
+of its group's cell centres, and gives the worst distance and the 95th
+percentile.
+
+How a spare waits
+~~~~~~~~~~~~~~~~~
+
+* Every input is on one of its group's own tie cells; every output is open.
+  A tie net reaches only its own group.
+* Combinational spares, the ties and the tie nets are dont_touch, so no
+  repair resizes, buffers or removes them.
+* The flops are not dont_touch: the tree builder connects their clock pins
+  to its leaves, and it cannot edit a dont_touch cell. Their clock pins
+  join ``core_clk``'s net before the tree is built, so every spare flop is
+  a sink of ``core_clk``'s tree in the base, balanced with the design's
+  registers. D, SI and SE are tied low, so each ``core_clk`` edge loads 0,
+  and QN is open. A change that takes a spare flop needs no clock wiring:
+  it routes D, through the group's ``AND2`` for the reset term, and QN. This
+  costs 144 more clock sinks, 1.7% of ``core_clk``'s.
+* A new ``reg_clk`` register (a register-port field) takes a spare flop
+  near the ``reg_clk`` registers and moves its clock pin in metal from its
+  ``core_clk`` leaf to the nearest ``reg_clk`` leaf net. The metal-only
+  sign-off times it; the ``core_clk`` leaf loses one load.
+* Spares come after the chains are stitched and are in no scan chain. The
+  16 chains are the design's, within one flop of each other. A new register
+  taken from the spares stays out of the chains unless the change also
+  relinks one in metal: the nearest link is cut and passed through the new
+  flop's SI and QN. Since ``SDFHx1`` has only QN, that inverts the rest of
+  the chain, and the chain file must follow.
+* A freed input leaves its tie in metal: its branch of the tie net is cut,
+  the tie net is rerouted to the pins that keep it, and the input joins
+  its new net. The other spares of the group keep their ties.
+
+When the spares go in
+~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage inserts the groups after global placement, the scan
+stitch and the repair of the design's tie cells, and before port buffering,
+design and timing repair and detailed placement. Global placement is then
+the design's alone, as it was in release13. Legalization puts the spares on
+sites and moves the design's cells out of their way, and the repairs time
+the design with the spares beside it. After that legalization the spares
+are ``FIRM``: the tree's and the ECO's legalizations work around them, and
+the groups keep their places to the end. The synthesised netlist is
+release 1.3's, byte for byte, since the spares come after synthesis.
+
+A change in metal only
+~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only stage (``make metal``) starts from the release's routed final
+database and writes its own build folder, ``build/salmon_pal_metal``. It
+takes spares, frees their inputs from their ties, joins them to their new
+nets, and reroutes only the nets that changed: global routing is
+incremental, and detailed routing runs on the nets whose wires it has
+removed. It writes a new final database and GDS. The fill, every cell's
+place and the base layers stay as they were. Its sign-off configuration,
+``signoff/salmon_pal_metal.toml``, includes the same locked limits and holds
+base layers, logic, ports, pins, pin order and outline frozen against the
+release's final database, with only M1 to M7 and V1 to V6 free.
+
 Clocking, resets and test
 -------------------------
 
