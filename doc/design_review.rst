@@ -300,3 +300,88 @@ more fault, which the review had not named.
      - serious
      - Such leaves are fed through new buffers of at most six leaves from the nearer of the two ancestors above their parent (run tree13). The tree stage then ends at -24.0 to +25.4 ps at SS and -13.6 to +21.7 ps at FF.
      - The tree stage's port register report and ``scripts/port_registers.tcl`` on release13; sign-off's port skew.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to the base for changes made in metal only.
+The requirements, the specification with its new Spare cells section and
+the flow plan went to one reviewer with no part in the plan, who worked the
+cases below against them. No code or layout was read and no run was made
+for the review. The rows give each finding as the reviewer stated it, the
+change to the plan, and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+   * - S1
+     - A new ``core_clk`` register fed from a flop on another leaf, or a spare flop relinked into a chain with SI straight from a neighbour's output. The groups had no cell for hold, and a metal-only change cannot add one, while the base needed 6,943 functional and 675 shift hold buffers.
+     - serious
+     - Each group holds two ``BUFx2``, the cell of the design's own hold repair.
+     - The spare check counts them in every group. Hold on a spare flop fed from another leaf is measured in runs/eco14.rst.
+   * - S2
+     - A relinked scan flop with SE still tied low captures D in shift, which breaks the chain.
+     - serious
+     - The section now says that SE leaves its tie for the nearest branch of ``scan_en``, and that a ``core_clk`` flop goes ahead of a chain's lockup latch.
+     - Text. No relink was rehearsed; runs/eco14.rst lists it as open.
+   * - S3
+     - Signing off a functional change: where the RTL and testbench change lands, which netlist equivalence proves against, what frozen ``logic`` admits, and whether the own checks run on the changed database.
+     - serious
+     - The section now says that the resynthesised netlist becomes ``files.synth``, that ``logic`` leaves ``[frozen]`` for a functional change, that constraints change with it, and that the own checks run on the changed database.
+     - Release14's equivalence proves the base with 146 spare flops that have no RTL counterpart. The rehearsal (runs/eco14.rst) runs the metal configuration whole. A functional change is the next job's.
+   * - S4
+     - A 30-cell change at the register port, in the north-west corner, or at a field's edge. A 32 um diamond holds about four groups only inside a field, and a four-bit field of about 34 cells runs out of inverters and muxes first.
+     - moderate
+     - Groups hold four inverters and two muxes. The section gives the edge and corner counts.
+     - Release14's record gives the spares of each kind within 25, 32 and 50 um of the register port.
+   * - S5
+     - A new register-port field's write path is a crossing from ``reg_clk`` to ``core_clk``, and a bounded crossing needs its constraint. A true ``reg_clk`` flop moves its clock pin to a ``reg_clk`` leaf.
+     - moderate
+     - The section now says that a crossing carried by the change uses the design's schemes, with spare flops for a synchronizer, and that its constraint changes with it.
+     - Text. The next job's sign-off crossings check.
+   * - S6
+     - Spare flops in the column gaps are the only clock sinks there.
+     - minor
+     - None. The tree reaches them from the fields beside, and they are balanced with the rest.
+     - Release14's sign-off clock checks.
+   * - S7
+     - A new status bit with read-back. If a read-data bit is constant in every register, synthesis may have left a tie to cut.
+     - minor
+     - None in the plan. The change finds its read-data bit in the netlist.
+     - The next job.
+   * - S8
+     - A new register with a core reset: the ``AND2`` on D taps the nearest branch of the synchronized reset.
+     - no fault
+     - None needed.
+     - The group mix.
+   * - S9
+     - A tie removed in metal. The tie nets are dont_touch, and the table did not say which ties the complex gates use; one tie might carry 18 inputs.
+     - minor
+     - The table gives every cell's tie, at 14, 14 and 16 inputs. The stage lifts dont_touch from a tie net only while it frees the input.
+     - The spare check's tie items, with at most 16 inputs a tie.
+   * - S10
+     - A long net re-driven with the group's buffers.
+     - no fault
+     - None needed.
+     - The rehearsal (runs/eco14.rst).
+   * - S11
+     - An antenna fault on a rerouted net can only be mended by routing, and the free layers M1 to M7 include the power grid's rails and straps, so the frozen check does not hold the grid there.
+     - minor
+     - None. Sign-off's grid, IR and antenna checks judge the changed layout.
+     - The rehearsal's sign-off.
+   * - S12
+     - Power and drop with the spares in.
+     - no fault
+     - None needed.
+     - Release14's power and IR checks.
+   * - S13
+     - The flow plan did not say which database CI's spare check reads.
+     - minor
+     - The plan now says it: CI's legalized global placement, with the same groups.
+     - ``make test``.

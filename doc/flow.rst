@@ -154,9 +154,10 @@ Placement with scan stitch
   the design's tie cells are repaired (``flow/lib/spares.tcl``, with the
   plan in ``flow/salmon_pal/spares.tcl``). Their places are computed from
   the floorplan alone, so CI's placement, which inserts them before its
-  legalization, has the same 72 groups. ``reports/3_place_spares.rpt``
-  lists their centres. The stage's legalization seats them, and they are
-  ``FIRM`` from then on.
+  legalization, has the same 73 groups, and ``make test`` runs the spare
+  check and its fault test on CI's legalized ``3_1_gplace.odb``.
+  ``reports/3_place_spares.rpt`` lists their centres. The stage's
+  legalization seats them, and they are ``FIRM`` from then on.
 * Ports are buffered and slew is repaired with the case analysis on
   ``scan_en`` and ``test_mode`` lifted, because the resizer leaves nets
   under case analysis alone and the scan enable would stay unbuffered.

@@ -1545,7 +1545,7 @@ its insertion ``flow/lib/spares.tcl``, its check
 Group mix
 ~~~~~~~~~
 
-Each group holds 19 cells. The mix follows the classes of change that the
+Each group holds 24 cells. The mix follows the classes of change that the
 RTL is likely to need:
 
 * Register-port fields and status bits: a register with the design's reset,
@@ -1561,6 +1561,13 @@ RTL is likely to need:
 * A term in a control state machine: ``NAND2``, ``NOR2``, ``AOI22``,
   ``OAI22`` and inverters.
 * A long net re-driven: two ``BUFx6f``, or an inverter pair.
+* Hold on a new path: two ``BUFx2`` (RVT), the cell that the design's own
+  hold repair uses, since a metal-only change cannot add one.
+
+A four-bit field at a new register address takes about 34 cells: four
+flops with their reset gates, four write muxes, about nine inverters, and
+decode and read-back gates. Inverters and muxes run out first, so a group
+holds four inverters and two muxes.
 
 .. list-table::
    :header-rows: 1
@@ -1580,11 +1587,11 @@ RTL is likely to need:
    * - and2
      - ``AND2x2_ASAP7_75t_R``
      - 2
-     - ``tlo1``
+     - ``tlo0``
      - the synchronous reset term of each flop
    * - inv
      - ``INVx2_ASAP7_75t_R``
-     - 2
+     - 4
      - ``thi``
      - polarity, a mux select, or an inverter pair
    * - nand2, nor2
@@ -1592,11 +1599,16 @@ RTL is likely to need:
      - 2 each
      - ``thi``
      - control terms and bit gathering
-   * - aoi22, oai22
-     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
-     - 1 each
-     - ``tlo1``, ``thi``
-     - two-level terms in one cell
+   * - aoi22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - ``tlo1``
+     - a two-level term in one cell
+   * - oai22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - ``tlo0``
+     - a two-level term in one cell
    * - xor2
      - ``XOR2x1_ASAP7_75t_R``
      - 1
@@ -1604,7 +1616,7 @@ RTL is likely to need:
      - a compare bit
    * - mux
      - ``AO22x1_ASAP7_75t_R``
-     - 1
+     - 2
      - ``tlo1``
      - a 2:1 mux with an inverter on its select
    * - buf
@@ -1612,32 +1624,39 @@ RTL is likely to need:
      - 2
      - ``thi``
      - re-driving a long net; LVT for drive
+   * - hold
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - ``thi``
+     - delay on a new path that misses hold
    * - tlo0, tlo1, thi
      - ``TIELOx1_ASAP7_75t_L`` (2), ``TIEHIx1_ASAP7_75t_L``
      - 3
      - none
-     - the group's own ties, at most 16 inputs each
+     - the group's own ties, with 14, 14 and 16 inputs
 
 The gates are RVT, for leakage, as most of the design's logic is. Flops and
-buffers are LVT, as the design's registers and clock buffers are. No spare
-is SLVT, as no design cell is. Every cell is one the set-up allows: the
-``xp33`` and ``xp5`` sizes of the complex gates are left out of synthesis,
-and the spares keep to the same list.
+the strong buffers are LVT, as the design's registers and clock buffers
+are. No spare is SLVT, as no design cell is. Every cell is one the set-up
+allows: the ``xp33`` and ``xp5`` sizes of the complex gates are left out of
+synthesis, and the spares keep to the same list.
 
 Count and area
 ~~~~~~~~~~~~~~
 
-72 groups, 1,368 cells and 172.2 um2 of cell area. Against release13's
-routed cell area of 8,856 um2, fill and taps left out, that is 1.9%, inside
+73 groups, 1,752 cells and 203.3 um2 of cell area. Against release13's
+routed cell area of 8,856 um2, fill and taps left out, that is 2.3%, inside
 the 1% to 3% that the plan allows. The check gives the figure against the
 other cells of the database that it reads. Release14's figures are in its
 run record.
 
-For a change of about 30 cells: every cell of the block has a complete
-group within 25 um, and a diamond of 32 um around any point holds about
-four, which is 8 flops with their reset gates, 16 two-input gates, 8
-complex gates and 8 buffers. A change that needs more, or more of one kind,
-takes cells from groups further off, at a longer route.
+Inside a field a diamond of 32 um around any point holds about four groups,
+which is 8 flops with their reset gates, 16 inverters, 8 muxes, 16
+two-input gates and 8 buffers of each kind. Along the core's edges and in
+front of the macros it holds two, and in a corner one, so a change there
+takes cells from groups further off, at a longer route. Release14's run
+record gives the spares of each kind near the register port, which stands
+in the north-west corner.
 
 Spread
 ~~~~~~
@@ -1681,17 +1700,24 @@ How a spare waits
   registers. D, SI and SE are tied low, so each ``core_clk`` edge loads 0,
   and QN is open. A change that takes a spare flop needs no clock wiring:
   it routes D, through the group's ``AND2`` for the reset term, and QN. This
-  costs 144 more clock sinks, 1.7% of ``core_clk``'s.
-* A new ``reg_clk`` register (a register-port field) takes a spare flop
-  near the ``reg_clk`` registers and moves its clock pin in metal from its
-  ``core_clk`` leaf to the nearest ``reg_clk`` leaf net. The metal-only
-  sign-off times it; the ``core_clk`` leaf loses one load.
+  costs 146 more clock sinks, 1.7% of ``core_clk``'s. The flops of the
+  groups in the column gaps are the only sinks there, and the tree reaches
+  them from the fields beside.
+* A new ``reg_clk`` register takes a spare flop near the ``reg_clk``
+  registers and moves its clock pin in metal from its ``core_clk`` leaf to
+  the nearest ``reg_clk`` leaf net. The metal-only sign-off times it, and
+  the ``core_clk`` leaf loses one load. A signal that the change carries
+  from one clock to the other needs the design's crossing schemes: two
+  spare flops for a synchronizer, or a qualified capture with its bound.
 * Spares come after the chains are stitched and are in no scan chain. The
   16 chains are the design's, within one flop of each other. A new register
   taken from the spares stays out of the chains unless the change also
-  relinks one in metal: the nearest link is cut and passed through the new
-  flop's SI and QN. Since ``SDFHx1`` has only QN, that inverts the rest of
-  the chain, and the chain file must follow.
+  relinks one in metal. The nearest link is then cut and passed through the
+  new flop's SI and QN, and its SE leaves the tie for the nearest branch of
+  ``scan_en``. A ``core_clk`` flop goes ahead of a chain's lockup latch,
+  never behind it. Since ``SDFHx1`` has only QN, the relink inverts the rest
+  of the chain, and the chain file must follow. The link's shift hold is
+  timed at sign-off, and the group's ``BUFx2`` serve if it misses.
 * A freed input leaves its tie in metal: its branch of the tie net is cut,
   the tie net is rerouted to the pins that keep it, and the input joins
   its new net. The other spares of the group keep their ties.
@@ -1722,6 +1748,22 @@ place and the base layers stay as they were. Its sign-off configuration,
 ``signoff/salmon_pal_metal.toml``, includes the same locked limits and holds
 base layers, logic, ports, pins, pin order and outline frozen against the
 release's final database, with only M1 to M7 and V1 to V6 free.
+
+A functional change brings more than the layout:
+
+* The RTL change and its testbench cases land with it, and the
+  resynthesised RTL's netlist becomes ``files.synth``, against which
+  equivalence proves the changed layout.
+* ``logic`` leaves ``[frozen]``, since it admits only sizes, buffers,
+  inverter pairs and cloned gates. Base layers, ports, pins, pin order and
+  outline stay.
+* A constraint that the change needs, such as a bound on a new crossing
+  path, is changed with it. Constraints are not masks.
+* The own checks that read the final database run on the change's, with
+  the chain file that the change writes.
+
+The stage as it stands rehearses the layout side only, by re-driving one
+net with spare buffers, which changes no function.
 
 Clocking, resets and test
 -------------------------

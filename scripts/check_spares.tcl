@@ -5,6 +5,7 @@ set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$block_dir
 set spread_limit 25.0
 set centre_tolerance 5.0
 set area_range {1.0 3.0}
+set tie_fanout 16
 set failures {}
 set figures {}
 
@@ -176,6 +177,9 @@ if {[catch {
                 fail ties "tie net [$net getName] reaches [[$load getInst] getName]"
                 set group_ok 0
               }
+            }
+            if {[llength [$net getITerms]] - 1 > $tie_fanout} {
+              fail ties [format "tie net %s has %d loads, over %d" [$net getName] [expr {[llength [$net getITerms]] - 1}] $tie_fanout]
             }
             if {[llength [$net getBTerms]]} {
               fail ties "tie net [$net getName] reaches a port"

@@ -6,15 +6,16 @@
 #   kind   master                 count  tie
 set spare_mix {
   {flop   SDFHx1_ASAP7_75t_L     2  tlo0}
-  {and2   AND2x2_ASAP7_75t_R     2  tlo1}
-  {inv    INVx2_ASAP7_75t_R      2  thi}
+  {and2   AND2x2_ASAP7_75t_R     2  tlo0}
+  {inv    INVx2_ASAP7_75t_R      4  thi}
   {nand2  NAND2x1_ASAP7_75t_R    2  thi}
   {nor2   NOR2x1_ASAP7_75t_R     2  thi}
   {aoi22  AOI22x1_ASAP7_75t_R    1  tlo1}
-  {oai22  OAI22x1_ASAP7_75t_R    1  thi}
+  {oai22  OAI22x1_ASAP7_75t_R    1  tlo0}
   {xor2   XOR2x1_ASAP7_75t_R     1  tlo1}
-  {mux    AO22x1_ASAP7_75t_R     1  tlo1}
+  {mux    AO22x1_ASAP7_75t_R     2  tlo1}
   {buf    BUFx6f_ASAP7_75t_L     2  thi}
+  {hold   BUFx2_ASAP7_75t_R      2  thi}
   {tlo0   TIELOx1_ASAP7_75t_L    1  -}
   {tlo1   TIELOx1_ASAP7_75t_L    1  -}
   {thi    TIEHIx1_ASAP7_75t_L    1  -}
