@@ -21,6 +21,7 @@ UNITS = [
 UNIT_NAMES = {name for name, _ in UNITS}
 OTHER = 0x6e6e6e
 CLOCK = 0xffffff
+SPARE = 0xff0000
 MACRO_FILL = 0x2a2a2a
 MACRO_FRAME = 0xd8d8d8
 HALO = 0x5a5a5a
@@ -197,12 +198,13 @@ die_shapes = layer("die", DIE, hollow=True)
 pins = layer("pins", PIN)
 clock_shapes = layer("clock cells", CLOCK)
 clock_wires = layer("clock wires", CLOCK)
+spare_shapes = layer("spare cells", SPARE)
 field_frames = layer("engine field", FIELD, hollow=True, width=3)
 texts = layer("text", TEXT)
 
 pixel = die.width() / arguments.width
 macros = []
-counts = {name: 0 for name, _ in UNITS + [("other", 0), ("clock", 0)]}
+counts = {name: 0 for name, _ in UNITS + [("other", 0), ("clock", 0), ("spare", 0)]}
 for key, (instance, name, is_macro) in instances.items():
     bounds = box(instance.getBBox())
     if is_macro:
@@ -213,7 +215,11 @@ for key, (instance, name, is_macro) in instances.items():
         if halo and arguments.blockages:
             halos.insert(bounds.enlarged(halo.xMin(), halo.yMin()))
         continue
-    if arguments.clock_tree and key in clock_cells:
+    # Spares are drawn a pixel larger all round, so that a group shows.
+    if name.startswith("spare_"):
+        category = "spare"
+        spare_shapes.insert(bounds.enlarged(int(pixel), int(pixel)))
+    elif arguments.clock_tree and key in clock_cells:
         category = "clock"
         clock_shapes.insert(bounds)
     elif unit.get(key) in unit_shapes:
@@ -303,6 +309,8 @@ if len(engines) > 1:
     suffixes = sorted((name[len("u_cluster"):] for name in engines), key=lambda suffix: int(suffix or 0))
     entries[0] = ("u_cluster" + "/".join(suffixes), entries[0][1])
 entries.append(("other", other_shapes))
+if counts["spare"]:
+    entries.append(("spare cells", spare_shapes))
 if arguments.clock_tree:
     entries.append((arguments.clock + " tree", clock_shapes))
 if arguments.engine_field:
