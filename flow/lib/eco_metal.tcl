@@ -64,7 +64,7 @@ if {[info exists ::env(METAL_VIEWS)]} {
     if {![$iterm isOutputSignal]} continue
     set pin [sta::db_pin_to_sta $iterm]
     puts $report [format "%s: slack %.1f ps at SS (setup), slew %.1f ps" [get_full_name $pin] \
-      [sta::time_sta_ui [get_property $pin slack_max]] [sta::time_sta_ui [get_property $pin slew_max]]]
+      [get_property $pin slack_max] [get_property $pin slew_max]]
   }
   close $report
   source flow/lib/gds.tcl
@@ -130,7 +130,7 @@ set best_d 1e30
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_buf0$} [$inst getName] -> group]} continue
   set box [$inst getBBox]
-  set d [expr {abs([$box xCenter] - $load_x) + abs([$box yCenter] - $load_y)}]
+  set d [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $load_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $load_y)}]
   if {$d < $best_d && [spare_group_free $group]} {
     set best $group
     set best_d $d

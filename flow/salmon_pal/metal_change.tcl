@@ -1,0 +1,2 @@
+# METAL-ONLY CHANGE
+set metal_net net4476

@@ -162,13 +162,15 @@ library only.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: bench, coverage, mutants, the memory plan check, the flow through legalized global placement with its checks, the early sign-off check and the floorplan check |
+| `make test` | the test command that CI runs: bench, coverage, mutants, the memory plan check, the flow through legalized global placement with its checks, the early sign-off check, the floorplan check, and the spare check with its fault test |
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
 | `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode (hold repaired to 7 ps for a 5 ps goal, FF views read first), a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair; each round buffers the loads still over 288 ps of slew (`ECO_REPAIR=0` keeps the routed database) |
 | `make finish` | fill, final database, netlist, SPEF, the SDC of each mode, LEF, Liberty at SS, TT and FF, and the GDS streamed by KLayout with a run-time copy of the platform's technology file, which holds the layer numbers |
 | `make handoff` | gathers the hand-off views from the final database into `build/salmon_pal/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chains) and reads them back as a top would, against the block's own timing at SS and FF |
 | `make signoff` | the whole `signoff run`, the hand-off views and the project's own checks |
+| `make metal` | a metal-only change on the release's final database, in `build/salmon_pal_metal/`: the change in `flow/salmon_pal/metal_change.tcl` takes spare cells, and only the nets it touches are routed again |
+| `make signoff-metal` | the whole `signoff run` of `signoff/salmon_pal_metal.toml`, which holds the base layers frozen against the release, and the spare check on the changed database |
 | `make traffic` | the placed length of the nets between the units and the macro groups (the specification's traffic table) |
 | `make pictures` | the placed and final layout pictures, cells by unit, with the engine's field outlined |
 | `make cases` | regenerates `tests/cases/` from the reference model |
