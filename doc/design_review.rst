@@ -334,7 +334,7 @@ change to the plan, and the run or check that covers it.
      - Signing off a functional change: where the RTL and testbench change lands, which netlist equivalence proves against, what frozen ``logic`` admits, and whether the own checks run on the changed database.
      - serious
      - The section now says that the resynthesised netlist becomes ``files.synth``, that ``logic`` leaves ``[frozen]`` for a functional change, that constraints change with it, and that the own checks run on the changed database.
-     - Release14's equivalence proves the base with 146 spare flops that have no RTL counterpart. The rehearsal (runs/eco14.rst) runs the metal configuration whole. A functional change is the next job's.
+     - Release14's equivalence proves the base with 160 spare flops that have no RTL counterpart. The rehearsal (runs/eco14.rst) runs the metal configuration whole. A functional change is the next job's.
    * - S4
      - A 30-cell change at the register port, in the north-west corner, or at a field's edge. A 32 um diamond holds about four groups only inside a field, and a four-bit field of about 34 cells runs out of inverters and muxes first.
      - moderate

@@ -154,7 +154,7 @@ Placement with scan stitch
   the design's tie cells are repaired (``flow/lib/spares.tcl``, with the
   plan in ``flow/salmon_pal/spares.tcl``). Their places are computed from
   the floorplan alone, so CI's placement, which inserts them before its
-  legalization, has the same 73 groups, and ``make test`` runs the spare
+  legalization, has the same 80 groups, and ``make test`` runs the spare
   check and its fault test on CI's legalized ``3_1_gplace.odb``.
   ``reports/3_place_spares.rpt`` lists their centres. The stage's
   legalization seats them, and they are ``FIRM`` from then on.
@@ -182,12 +182,14 @@ minutes. From release13's log:
 Clock tree with its shift hold session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The functional session builds the tree without the SRAM clock pins. Each
+The functional session builds the tree without the SRAM clock pins and
+without the spare flops' clock pins. Each
 split of the tree sends a sink to its nearer branch
 (``-clustering_unbalance_ratio 1.0``), because at the tree builder's
 default a branch takes at most 60% of its parent's sinks and the rest can
 reach a corner through the far branch. Each SRAM clock pin then gets a
-``BUFx12f`` fed from the branch of the nearest leaf, and the constraints
+``BUFx12f`` fed from the branch of the nearest leaf, each spare flop
+joins the ``core_clk`` leaf whose buffer is nearest, and the constraints
 are read again so that port budgets count from the mean arrival.
 
 * Every clock net gets a repeater at least every 100 um

@@ -1644,8 +1644,8 @@ synthesis, and the spares keep to the same list.
 Count and area
 ~~~~~~~~~~~~~~
 
-73 groups, 1,752 cells and 203.3 um2 of cell area. Against release13's
-routed cell area of 8,856 um2, fill and taps left out, that is 2.3%, inside
+80 groups, 1,920 cells and 222.8 um2 of cell area. Against release13's
+routed cell area of 8,856 um2, fill and taps left out, that is 2.5%, inside
 the 1% to 3% that the plan allows. The check gives the figure against the
 other cells of the database that it reads. Release14's figures are in its
 run record.
@@ -1668,7 +1668,10 @@ release's carry the same groups:
   apart in a row, alternate rows shifted by 16 um. No point is then more
   than 16 um (Manhattan) from a lattice point.
 * A group may not stand on a macro or its 2 um halo, nor in the 4 um pin
-  channel in front of a macro's pins, nor within 1 um of them. A lattice
+  channel in front of a macro's pins, nor within 1 um of them. Nor may it
+  stand in the 12 um band along the west pins, which is the west port's pin
+  channel: its input registers, their hold buffers and their clock leaves
+  stand there. A lattice
   point that falls there moves to the nearest allowed spot within 8 um, or
   is dropped.
 * Groups are then added, each at the allowed spot nearest to the worst
@@ -1693,16 +1696,20 @@ How a spare waits
   A tie net reaches only its own group.
 * Combinational spares, the ties and the tie nets are dont_touch, so no
   repair resizes, buffers or removes them.
-* The flops are not dont_touch: the tree builder connects their clock pins
-  to its leaves, and it cannot edit a dont_touch cell. Their clock pins
-  join ``core_clk``'s net before the tree is built, so every spare flop is
-  a sink of ``core_clk``'s tree in the base, balanced with the design's
-  registers. D, SI and SE are tied low, so each ``core_clk`` edge loads 0,
+* The flops are not dont_touch, since the tree stage rewires their clock
+  pins and cannot edit a dont_touch cell. Their clock pins join
+  ``core_clk``'s net at placement, so that no register is unclocked. The
+  tree stage takes them off before the tree is built and connects each to
+  the ``core_clk`` leaf whose buffer is nearest to it once the tree stands,
+  ahead of the port register rounds and hold repair. So every spare flop is
+  on ``core_clk``'s tree in the base, and its arrival is timed with the
+  design's. D, SI and SE are tied low, so each ``core_clk`` edge loads 0,
   and QN is open. A change that takes a spare flop needs no clock wiring:
   it routes D, through the group's ``AND2`` for the reset term, and QN. This
-  costs 146 more clock sinks, 1.7% of ``core_clk``'s. The flops of the
-  groups in the column gaps are the only sinks there, and the tree reaches
-  them from the fields beside.
+  costs 160 more clock pins, 1.9% of ``core_clk``'s. Built with the spare
+  flops as sinks, the tree clocked the west input port registers up to
+  81 ps after the mean at SS, and the port register rounds could not bring
+  them back within 30 ps.
 * A new ``reg_clk`` register takes a spare flop near the ``reg_clk``
   registers and moves its clock pin in metal from its ``core_clk`` leaf to
   the nearest ``reg_clk`` leaf net. The metal-only sign-off times it, and

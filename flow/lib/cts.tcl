@@ -127,6 +127,20 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# SPARE FLOPS
+# Spare flops join the tree after it is built, on the leaf nearest to each.
+# Built with them as sinks, the tree clocked the west input port registers
+# up to 81 ps after the mean at SS, which the port register rounds below
+# could not bring back within 30 ps.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] eq "NULL"} continue
+  lappend spare_clocks [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+
 # TREE
 repair_clock_inverters
 clock_tree_synthesis \
@@ -201,6 +215,26 @@ foreach {name root_name} $macro_clocks {
   $pin connect $net
   puts [format "cts: %s clock from %s beside %s" $name [$branch getName] [$best getName]]
 }
+
+foreach {name root_name} $spare_clocks {
+  set pin [[$block findInst $name] findITerm CLK]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [tree_leaves [$block findNet $root_name]] {
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of $root_name for $name"
+  }
+  $pin connect $best
+}
+puts "cts: [expr {[llength $spare_clocks] / 2}] spare flops on their nearest leaves"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival of the built tree.

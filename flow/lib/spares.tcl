@@ -43,6 +43,15 @@ proc spare_macro_boxes {} {
 proc spare_keepouts {gaps} {
   set macros [spare_macro_boxes]
   set boxes $macros
+  lassign [spare_box_um [[ord::get_db_block] getCoreArea]] cx0 cy0 cx1 cy1
+  foreach {edge width} $::spare_edge_bands {
+    switch $edge {
+      west {lappend boxes [list $cx0 $cy0 [expr {$cx0 + $width}] $cy1]}
+      east {lappend boxes [list [expr {$cx1 - $width}] $cy0 $cx1 $cy1]}
+      south {lappend boxes [list $cx0 $cy0 $cx1 [expr {$cy0 + $width}]]}
+      north {lappend boxes [list $cx0 [expr {$cy1 - $width}] $cx1 $cy1]}
+    }
+  }
   foreach blockage [[ord::get_db_block] getBlockages] {
     set box [spare_box_um [$blockage getBBox]]
     if {$gaps && [spare_overlaps $macros {*}$box]} continue

@@ -30,6 +30,9 @@ set spare_mix {
 # worst covered point of the placeable area, until every point is within
 # 20 um of a group's centre or no allowed spot is nearer. The limit is 25 um;
 # the 5 um left are for legalization.
+# The band along the west pins is the west port's pin channel: its 226
+# input registers, their hold buffers and their clock leaves stand there.
+set spare_edge_bands {west 12.0}
 set spare_pitch 16.0
 set spare_target 20.0
 set spare_clearance 1.0
