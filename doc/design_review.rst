@@ -348,7 +348,7 @@ change to the plan, and the run or check that covers it.
    * - S6
      - Spare flops in the column gaps are the only clock sinks there.
      - minor
-     - None. The tree reaches them from the fields beside, and they are balanced with the rest.
+     - The tree is built without the spare flops, and each joins the leaf nearest to it afterwards (S14), so no leaf serves spares alone.
      - Release14's sign-off clock checks.
    * - S7
      - A new status bit with read-back. If a read-data bit is constant in every register, synthesis may have left a tie to cut.
@@ -385,3 +385,21 @@ change to the plan, and the run or check that covers it.
      - minor
      - The plan now says it: CI's legalized global placement, with the same groups.
      - ``make test``.
+
+The first runs of the tree stage on the base with spares showed one more
+fault, which the review had not named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+   * - S14
+     - Built with the spare flops as sinks, the tree clocked the west input port registers up to 81 ps after core_clk's mean at SS before the port register rounds, and up to +49.2 ps at SS and +49.5 ps at FF after them, against the specification's 30 ps.
+     - serious
+     - The spare flops leave the clock net while the tree is built and join their nearest leaf after it. The tree stage then ends at -23.1 to +28.2 ps at SS, but at -15.1 to +34.7 ps at FF, still over 30 ps. Feeding the late leaves again from higher up the tree overshot to -51.0 ps at SS, a third ancestor level changed nothing, and keeping groups out of the west pin channel changed nothing either (runs in release14's record). The miss at FF stays open.
+     - The tree stage's port register report and ``scripts/port_registers.tcl`` on release14.

@@ -433,9 +433,11 @@ and the spare check with the used spares named. The configuration
 includes the locked limits and the release's settings
 (``signoff/salmon_pal.common.toml``), and its ``[frozen]`` keeps
 ``base_layers``, ``logic``, ``ports``, ``pins``, ``pin_order`` and
-``outline`` against the release's final database, with M1 to M7 and V1 to
-V6 free. The frozen check's figures (cells added and moved, nets rerouted)
-show what the change touched. A rehearsal is not a release: its figures
+``outline`` against the release's final database, and the supply mesh
+layers (V7, M8, V8, M9), since sign-off's ``layers`` list names layers held
+unchanged. M1 to M7 and V1 to V6 are left free. The frozen check's
+figures (cells added and moved, nets rerouted) show what the change
+touched. A rehearsal is not a release: its figures
 stay in its own run record.
 
 Sign-off and own checks

@@ -1754,7 +1754,9 @@ removed. It writes a new final database and GDS. The fill, every cell's
 place and the base layers stay as they were. Its sign-off configuration,
 ``signoff/salmon_pal_metal.toml``, includes the same locked limits and holds
 base layers, logic, ports, pins, pin order and outline frozen against the
-release's final database, with only M1 to M7 and V1 to V6 free.
+release's final database, with the supply mesh (V7, M8, V8 and M9) held
+as well. Sign-off's ``layers`` list names layers held unchanged, so the
+signal layers M1 to M7 and V1 to V6 are left off it.
 
 A functional change brings more than the layout:
 

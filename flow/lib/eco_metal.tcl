@@ -59,12 +59,11 @@ if {[info exists ::env(METAL_VIEWS)]} {
     }
     puts $report [format "extracted %-4s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f ps" $scene {*}$figures]
   }
-  set net [[ord::get_db_block] findNet $::env(METAL_NET)]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [sta::db_pin_to_sta $iterm]
-    puts $report [format "%s: slack %.1f ps at SS (setup), slew %.1f ps" [get_full_name $pin] \
-      [get_property $pin slack_max] [get_property $pin slew_max]]
+  foreach name [list $::env(METAL_NET) metal_redrive_0 metal_redrive_1] {
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      puts $report [format "%s %s: setup slack %.1f ps, hold slack %.1f ps, slew %.1f ps" $name [get_full_name $pin] \
+        [get_property $pin slack_max] [get_property $pin slack_min] [get_property $pin slew_max]]
+    }
   }
   close $report
   source flow/lib/gds.tcl
