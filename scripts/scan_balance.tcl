@@ -72,9 +72,14 @@ if {[catch {
     error "$chain_file lists [dict size $expected] chains"
   }
 
+  # Spare flops stay off the chains until a change takes them.
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
       incr scan_flops
     }
   }
@@ -126,10 +131,16 @@ if {[catch {
     }
     lappend lengths [llength $names]
     incr chained [llength $names]
+    foreach name $names {
+      if {[string match spare_* $name]} {
+        lappend problems "spare flop $name on chain $chain"
+      }
+    }
   }
   if {$chained != $scan_flops} {
     lappend problems "[expr {$scan_flops - $chained}] of $scan_flops scan flops on no chain"
   }
+
 } message]} {
   puts "FAIL scan balance: $message"
   exit 1
@@ -139,7 +150,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {double($longest - $shortest) / $shortest}]
 set verdict [expr {$spread <= $balance_limit && ![llength $problems] ? "PASS" : "FAIL"}]
-set line [format "%s scan balance: %d chains of %d to %d flops, spread %.1f%% (limit %.0f%%), %d of %d scan flops chained" \
-  $verdict $chain_count $shortest $longest [expr {100 * $spread}] [expr {100 * $balance_limit}] $chained $scan_flops]
+set line [format "%s scan balance: %d chains of %d to %d flops, spread %.1f%% (limit %.0f%%), %d of %d scan flops chained, %d spare flops on no chain" \
+  $verdict $chain_count $shortest $longest [expr {100 * $spread}] [expr {100 * $balance_limit}] $chained $scan_flops $spare_flops]
 puts [join [concat [list $line] $problems] ", "]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -321,11 +321,26 @@ set by_leaf {}
 foreach pin $slow_sinks {
   dict lappend by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
 }
+# A BUFx4 serves up to eight pins. On release14's first ECO round one took
+# 32 registers and stayed over the limit, and round 2 put a second BUFx4
+# behind it, which cost 52.7 ps of hold. A larger group takes the strongest
+# tree buffer, and a leaf that a round already buffered has that buffer
+# resized instead.
 dict for {name pins} $by_leaf {
+  set leaf_driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  if {$leaf_driver ne "NULL" && [string match eco_clkbuf_* [[$leaf_driver getInst] getName]]} {
+    set inst [$leaf_driver getInst]
+    if {[[$inst getMaster] getName] ne [lindex $clock_tree_buffers end]} {
+      replace_cell [$inst getName] [lindex $clock_tree_buffers end]
+      puts [format "eco: %s, %d register clock pins over %d ps, %s now %s" $name [llength $pins] \
+        $clock_sink_slew_ps [$inst getName] [lindex $clock_tree_buffers end]]
+    }
+    continue
+  }
   lassign [pin_centre $pins] sum_x sum_y
   set location [list [expr {$sum_x / $units}] [expr {$sum_y / $units}]]
-  set buffer [buffer_loads [lindex $clock_tree_buffers 0] $pins $location eco_clkbuf_$sink_buffers \
-    eco_clknet_$sink_buffers]
+  set cell [lindex $clock_tree_buffers [expr {[llength $pins] > 8 ? [llength $clock_tree_buffers] - 1 : 0}]]
+  set buffer [buffer_loads $cell $pins $location eco_clkbuf_$sink_buffers eco_clknet_$sink_buffers]
   [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
   puts [format "eco: %s, %d register clock pins over %d ps, buffered by %s at (%.1f, %.1f)" $name [llength $pins] \
     $clock_sink_slew_ps [get_full_name $buffer] {*}$location]
