@@ -298,8 +298,12 @@ chosen from the clock arrivals when it is read.
   loads of a net still read over 288 ps on the extracted parasitics, they
   get a ``BUFx4_ASAP7_75t_R`` of their own, placed halfway from the driver
   to their mean location. Register clock pins over the tree's 60 ps sink
-  limit at SS on the extraction get a clock buffer (``BUFx4``) of their
-  own at their centre, inserted on their leaf net. Setup follows, with
+  limit at SS on the extraction get a clock buffer of their own at their
+  centre, inserted on their leaf net: a ``BUFx4`` for up to eight pins and
+  a ``BUFx12f`` for more. A leaf that a round has already buffered gets
+  its buffer resized to ``BUFx12f`` in place of a second one. Release14's
+  first pass had one ``BUFx4`` on 32 pins, stacked a second behind it in
+  round 2, and failed sign-off at 126.3 ps of clock slew. Setup follows, with
   3 ps when the WNS is under 3 ps (at most 3,000 moves), and hold to 7 ps
   for a goal of 5 ps.
 * Round 2 repairs again only if round 1's extraction still shows a setup

@@ -215,6 +215,20 @@ at 8 unchanged. Release 1.0's RTL stays frozen at ea79067.
 | `doc/` | specification, interface, integration notes, flow plan, correlation report, design review |
 | `runs/` | run table, run records and layout pictures |
 
+## Release 1.3
+
+Release 1.3 is commit 5dff20d, measured by the run release13
+(`runs/release13.rst`), a `make signoff` from a fresh clone whose stages
+up to global route ran at 07a128d and the rest at 5dff20d. It is **not
+signed off**: SIGNOFF OPEN with 26 checks passed and mutants the only open
+one, and `signoff run --release` failed on mutants alone with 28 passed.
+Setup +22.91 ps in func at SS, hold +7.01 ps at FF, clock slew 43.6 ps,
+port skew 25.3 ps, port registers within +26.4 ps of their clock's mean,
+die 33,313 um2, 63,093 cells after routing. Own checks passed 9 of 10,
+with the net capacitance correlation missed at 57.7%. It drew the
+floorplan from the traffic between the units and the macros. Its base has
+no spare cells.
+
 ## Release 1.2
 
 Release 1.2 is commit 2353ace, measured by the run release12
