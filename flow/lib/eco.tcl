@@ -321,30 +321,58 @@ set by_leaf {}
 foreach pin $slow_sinks {
   dict lappend by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
 }
-# A BUFx4 serves up to eight pins. On release14's first ECO round one took
-# 32 registers and stayed over the limit, and round 2 put a second BUFx4
-# behind it, which cost 52.7 ps of hold. A larger group takes the strongest
-# tree buffer, and a leaf that a round already buffered has that buffer
-# resized instead.
-dict for {name pins} $by_leaf {
-  set leaf_driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+# A leaf's slow pins are split by halves along the longer side of their
+# spread until each group holds at most six, and each group gets a BUFx4 at
+# its centre, or a BUFx12f where a pin lies over 10 um from that centre. On
+# release14 one leaf had 32 slow pins over 67 by 92 um:
+# one BUFx4 left them at 126 ps at sign-off, and one BUFx12f at 141 ps. A
+# leaf that a round has already buffered has its buffer resized instead.
+proc pin_groups {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+                  [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+  set ordered [lsort -integer -command [list apply {{axis first second} {
+    expr {[lindex [[sta::sta_to_db_pin $first] getAvgXY] $axis] - [lindex [[sta::sta_to_db_pin $second] getAvgXY] $axis]}
+  }} $axis] $pins]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [pin_groups [lrange $ordered 0 $half-1] $limit] [pin_groups [lrange $ordered $half end] $limit]]
+}
+
+dict for {name all_pins} $by_leaf {
+  set leaf_driver [[[sta::sta_to_db_pin [lindex $all_pins 0]] getNet] getFirstOutput]
   if {$leaf_driver ne "NULL" && [string match eco_clkbuf_* [[$leaf_driver getInst] getName]]} {
     set inst [$leaf_driver getInst]
     if {[[$inst getMaster] getName] ne [lindex $clock_tree_buffers end]} {
       replace_cell [$inst getName] [lindex $clock_tree_buffers end]
-      puts [format "eco: %s, %d register clock pins over %d ps, %s now %s" $name [llength $pins] \
+      puts [format "eco: %s, %d register clock pins over %d ps, %s now %s" $name [llength $all_pins] \
         $clock_sink_slew_ps [$inst getName] [lindex $clock_tree_buffers end]]
     }
     continue
   }
-  lassign [pin_centre $pins] sum_x sum_y
-  set location [list [expr {$sum_x / $units}] [expr {$sum_y / $units}]]
-  set cell [lindex $clock_tree_buffers [expr {[llength $pins] > 8 ? [llength $clock_tree_buffers] - 1 : 0}]]
-  set buffer [buffer_loads $cell $pins $location eco_clkbuf_$sink_buffers eco_clknet_$sink_buffers]
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-  puts [format "eco: %s, %d register clock pins over %d ps, buffered by %s at (%.1f, %.1f)" $name [llength $pins] \
-    $clock_sink_slew_ps [get_full_name $buffer] {*}$location]
-  incr sink_buffers
+  foreach pins [pin_groups $all_pins 6] {
+    lassign [pin_centre $pins] sum_x sum_y
+    set location [list [expr {$sum_x / $units}] [expr {$sum_y / $units}]]
+    set span 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set span [expr {max($span, abs($x - $sum_x) + abs($y - $sum_y))}]
+    }
+    set cell [lindex $clock_tree_buffers [expr {$span > 10.0 * $units ? [llength $clock_tree_buffers] - 1 : 0}]]
+    set buffer [buffer_loads $cell $pins $location eco_clkbuf_$sink_buffers eco_clknet_$sink_buffers]
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts [format "eco: %s, %d register clock pins over %d ps, buffered by %s at (%.1f, %.1f)" $name [llength $pins] \
+      $clock_sink_slew_ps [get_full_name $buffer] {*}$location]
+    incr sink_buffers
+  }
 }
 
 if {$setup_wns < 3} {
