@@ -193,6 +193,67 @@ interfaces is where the M4 nets went. M7 carries five nets in both, so its
 20% is one net. The per-layer RC reads 46.7% on release13 (47.6% on
 release12), and release13's routed wires at that RC 52.7%.
 
+Release14, with 1.4's spare cells on the same floorplan, measured it again
+on its own global route and final databases (the own check of its third
+pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 14 18 26
+
+   * - layer
+     - release13 nets
+     - release13 within 10%
+     - release14 nets
+     - release14 within 10%
+     - release14 median (p10, p90)
+   * - M2
+     - 545
+     - 59.3%
+     - 537
+     - 59.6%
+     - -2.3% (-17.8, +15.0)
+   * - M3
+     - 1,822
+     - 76.1%
+     - 1,807
+     - 77.0%
+     - +1.6% (-7.0, +21.0)
+   * - M4
+     - 646
+     - 38.7%
+     - 658
+     - 39.7%
+     - -11.5% (-25.5, +3.7)
+   * - M5
+     - 354
+     - 60.2%
+     - 367
+     - 55.3%
+     - -4.2% (-17.0, +12.0)
+   * - M6
+     - 1,322
+     - 40.6%
+     - 1,321
+     - 38.8%
+     - -0.1% (-21.1, +42.2)
+   * - M7
+     - 5
+     - 20.0%
+     - 4
+     - 50.0%
+     - -13.0% (-19.1, -1.4)
+   * - all
+     - 4,694
+     - 57.7%
+     - 4,694
+     - 57.3%
+     - -0.9% (-18.5, +24.3)
+
+
+The spares move no layer by more than a few points, and the total reads
+57.3% against 57.7%.
+
 On release 1.0's die (release1) the GCell price met the bound for 60.5% of
 7,577 long nets and the per-layer RC for 53.4% of 7,587. The GCell price
 does worse on the derivative's M2 and M3 (62.5% and 75.2%, against 69.5%

@@ -403,3 +403,8 @@ fault, which the review had not named.
      - serious
      - The spare flops leave the clock net while the tree is built and join their nearest leaf after it. The tree stage then ends at -23.1 to +28.2 ps at SS, but at -15.1 to +34.7 ps at FF, still over 30 ps. Feeding the late leaves again from higher up the tree overshot to -51.0 ps at SS, a third ancestor level changed nothing, and keeping groups out of the west pin channel changed nothing either (runs in release14's record). The miss at FF stays open.
      - The tree stage's port register report and ``scripts/port_registers.tcl`` on release14.
+   * - S15
+     - Spare flops joined to the leaf nearest to them can land on a net that also drives buffers, and the global route stage moves such registers to a leaf. On release14 one leaf collected 20 registers and 12 spare flops over 67 by 92 um at the east edge. The ECO's one clock buffer for them left 126 ps of clock slew at sign-off (a ``BUFx4``, stacked twice) and then 141 ps (a ``BUFx12f``), against 60 ps.
+     - serious
+     - The ECO splits a leaf's slow pins into groups of at most six by their spread, each with its own buffer (69e6ebc). Joining spare flops to pure leaves only, in the tree stage, was not tried, since it reruns the flow from the tree.
+     - Release14's third pass and its sign-off clock checks.

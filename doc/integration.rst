@@ -5,10 +5,11 @@ Salmon-PAL is the palette and ACT mode-decision engine of the encode pipe.
 One copy sits in each pipe, between the prediction stage on its west edge
 and the transform and entropy stage on its east edge. It is one flat hard
 block on ASAP7, 258.12 x 129.06 um, with two asynchronous clocks, 11 SRAM
-macros and its own power mesh up to M9. This is release 1.3 (commit
-5dff20d), derivative 1.1's design, which has one palette engine where
-release 1.0 had three, on a die 20.5% smaller. Release 1.3 changes only
-the floorplan inside the same outline, ports and pin edges.
+macros and its own power mesh up to M9. This is release 1.4 (commit
+69e6ebc), derivative 1.1's design, which has one palette engine where
+release 1.0 had three, on a die 20.5% smaller. Release 1.3 changed only
+the floorplan inside the same outline, ports and pin edges, and release
+1.4 adds spare cells inside it.
 These notes give the views that the chip receives, what the chip must
 provide and what it can rely on.
 The ports and the register map are in the Salmon-PAL interface, and the
@@ -29,7 +30,9 @@ run10 (commit 232a2ac) is marked run10. Release13, the release run of 1.3,
 passed the same hand-off read-back (1,544 port figures within 5 ps), but
 the clock and port timing figures below were not measured again on it and
 are release 1.2's. Its pin positions and sign-off figures are marked
-release13.
+release13. Release14, the release run of 1.4, passed the same read-back
+on its final database, and its timing figures were not measured again
+either.
 
 Hand-off views
 --------------
