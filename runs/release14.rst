@@ -252,14 +252,38 @@ Own checks
 
 .. code-block:: text
 
-@@OWN@@
+   PASS scan shift: 16 chains of 544 to 545 flops, 801 shift cycles, at least 256 bits out of each chain, none wrong
+   PASS scan balance: 16 chains of 544 to 545 flops, spread 0.2% (limit 10%), 8712 of 8712 scan flops chained, 160 spare flops on no chain
+   PASS SLVT share: 0 of 65624 cells, 0.0% (limit 28%)
+   FAIL net capacitance correlation: global route stage estimate within 10% of extracted for 57.3% of 4694 routed nets over 30 um, worst layer M6 38.8% of 1321 (required 90% overall and on each layer)
+   PASS slack correlation: 3 of 3 pre-route stages within 0 to 50 ps below the routed WNS 16.0 ps and median 91.1 ps
+   PASS reset X check: 0 errors, 0 unknown state items, 35 reset cycles, 67 east words
+   PASS reset in pass: 10 core resets in the read-back passes and in short CUs of case parity, each followed by after_reset (test core_reset: 0 bench errors, 0 east mismatches)
+   PASS memory plan: 8 of 8 bench runs on the RTL, 145 CUs and 551556 macro accesses held to the pass plan, 212936 wrapper reads, 0 misses
+   FAIL port registers: 452 port registers, of which 2 at SS lie more than 30 ps from their clock's mean, worst -34.4 ps from the core_clk mean at SS (u_index_high.rdata[2]$_DFFE_PP_/CLK)
+   PASS spare cells: groups, area, ties, outputs, scan, vt, keep-outs and spread in build/salmon_pal/3_place.odb
+   PASS spare cells: groups, area, ties, outputs, scan, vt, keep-outs and spread in build/salmon_pal/6_final.odb
+   PASS hand-off read-back: LEF, netlist and Liberty ports agree, 1544 port figures of the SS and FF views within 5.0 ps of the block's own timing
 
-Against release13, the port registers are the new miss (row
+Ten of twelve pass. Against release13, the port registers are the new miss (row
 ``port_registers`` in ``signoff/pending``), and scan balance now counts
 the 160 spare flops apart. The net capacitance correlation stays missed,
 at 57.3% against 57.7%; the correlation report gives its layers.
 
-@@RELEASE@@
+Release bars
+------------
+
+``signoff run --release`` on the same build at 69e6ebc (03:34 to 03:52,
+beside the own checks), with the lock folder reachable from the clone,
+compared the figures with the ``runs/signoff.csv`` that the third pass
+wrote, and fails on mutants alone:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  mutants      1 of 2 items passed, 1026 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL salmon_pal (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not done
 --------

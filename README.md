@@ -35,7 +35,8 @@ clone, but not in one uninterrupted run: its first two passes failed
 sign-off on the clock slew of 32 pins on one leaf (126.3 and 140.7 ps
 against 60 ps), and the third, at 69e6ebc from the ECO rounds on, gave
 SIGNOFF OPEN with 27 checks passed and mutants the only open one. `signoff
-run --release` on the same build: see the run record. The metal-only
+run --release` on the same build gave SIGNOFF FAIL with 28 checks passed,
+the lock and the record among them, and mutants the only failed one. The metal-only
 stage was not rehearsed on release14's base (`runs/eco14.rst`).
 
 What is closed, from release14: timing in both modes at SS, TT and FF
