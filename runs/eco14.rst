@@ -3,15 +3,45 @@ Eco14: metal-only stage rehearsal
 
 The metal-only stage (``make metal``, ``flow/lib/eco_metal.tcl``) and its
 sign-off configuration (``signoff/salmon_pal_metal.toml``) are for the next
-change on 1.4's base. The rehearsal was to re-drive ``net4476`` with two
-spare buffers on release14's final database and run a whole sign-off of
-the result. It was not completed: ``make metal`` started on release14's
-final database at 03:15:35, beside release14's sign-off run, and was stopped
-in its detailed route at 03:34, so that ``signoff run --release`` could
-run in the memory that the router held (about 23 GB, with 15 GB free at
-the time). No sign-off of a metal-only change on release14 exists, and
-the frozen figures, timing, drc and lvs below come from the trial on a
-stand-in. This is open.
+change on 1.4's base. The rehearsal re-drove ``net4476`` with two spare
+buffers on release14's final database. A first start at 03:15:35, beside
+release14's sign-off run, was stopped in its detailed route so that
+``signoff run --release`` had the memory that the router held (about
+23 GB). A second start at 03:38 ran through, in 1,274 s. A whole ``signoff
+run`` of the result was not made for lack of time: only the frozen,
+equivalence and structure checks ran. Drc, lvs and sign-off's timing of
+the rehearsal are open.
+
+Rehearsal on release14
+----------------------
+
+.. code-block:: text
+
+   metal: net4476 (14 loads, centre 114.4, 78.7 um) re-driven by spare_22_buf0 and spare_22_buf1, group 22 at 13.1 um
+   metal: 4 nets lost their wires: metal_redrive_0 metal_redrive_1 net4476 spare_22_thi
+   metal: detailed route 0 violations, 1172 s
+   extracted FF   setup WNS    224.6 TNS        0.0  hold WNS      3.3 TNS        0.0 ps
+   extracted SS   setup WNS     16.0 TNS        0.0  hold WNS      5.5 TNS        0.0 ps
+
+Timing equals release14's finish stage (setup +16.0 ps at SS, hold +5.5 ps
+at SS and +3.3 ps at FF, on the flow's own extraction). The re-driven net's
+buffers keep 480.9 ps of setup slack. Sign-off of the frozen, equivalence
+and structure checks (``--only``):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  equiv        6 of 6 items passed, 92 s
+   PASS  frozen       10 of 10 items passed, 127 s
+           pass base_layers: 0 changes
+           pass logic: 0 changes
+           pass layer/V7: 0 changes
+           pass layer/M8: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+
+No cell was added, moved or resized, and only the four nets that the edit
+took off were rerouted. These figures are the rehearsal's, not the
+release's.
 
 ``net4476`` is the longest net of release14's final database with four or
 more loads: 175.2 um from ``place4476`` to 14 loads.
@@ -74,7 +104,8 @@ Open
 ----
 
 * The whole ``signoff run`` of the metal configuration on release14's
-  base: not run.
+  base: only frozen, equivalence and structure ran. Drc, lvs and
+  sign-off's timing are not run.
 * A functional change (resynthesised netlist as ``files.synth``, ``logic``
   out of ``[frozen]``), a scan relink and a ``reg_clk`` register: not
   rehearsed.

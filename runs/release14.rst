@@ -289,8 +289,8 @@ Not done
 --------
 
 * The run is three passes at three commits, not one uninterrupted run.
-* The metal-only rehearsal on release14's base was stopped before its
-  sign-off (runs/eco14.rst).
+* The metal-only rehearsal on release14's base ran only sign-off's
+  frozen, equivalence and structure checks (runs/eco14.rst).
 * The integration notes' timing figures were not measured again on
   release14; they stay release 1.2's.
 * The floorplan check was run by CI at bf11643 on its own placement, not

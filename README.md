@@ -37,7 +37,9 @@ against 60 ps), and the third, at 69e6ebc from the ECO rounds on, gave
 SIGNOFF OPEN with 27 checks passed and mutants the only open one. `signoff
 run --release` on the same build gave SIGNOFF FAIL with 28 checks passed,
 the lock and the record among them, and mutants the only failed one. The metal-only
-stage was not rehearsed on release14's base (`runs/eco14.rst`).
+stage was rehearsed on release14's base with no cell added or moved and
+four nets rerouted, but only sign-off's frozen, equivalence and structure
+checks ran on it (`runs/eco14.rst`).
 
 What is closed, from release14: timing in both modes at SS, TT and FF
 (setup +16.00 ps in func at SS, hold +7.00 ps at FF), clock slew (50.7 ps
@@ -68,8 +70,8 @@ What is open, the first three in `signoff/pending` with their figures and causes
   the tree stage leaves the west input registers up to 34.7 ps late at FF
   (design review row S14). Release 1.3 kept them within 26.4 ps.
 - release14 is three passes at three commits, not the one uninterrupted
-  run that was planned, and its `make metal` rehearsal with a whole
-  sign-off was not run (`runs/eco14.rst`).
+  run that was planned, and the `make metal` rehearsal had no drc, lvs or
+  sign-off timing run (`runs/eco14.rst`).
 - a path into a spare flop on a late leaf can miss hold by more than a
   group's two hold buffers make up (-38.5 ps through both, `runs/eco14.rst`).
 - `COLUMNS` widths 13, 15 and 16, which the requirements accept, stop at
