@@ -621,6 +621,46 @@ A record of each run that decided something follows the table.
      - 0
      - 0
      - 63,093 cells, 33,313 um2 die, engine field 95.8%; first pass SIGNOFF FAIL on clock slew (2 pins at 61.2 ps), then the ECO's clock sink step; SIGNOFF OPEN with 26 passed, only mutants open (23 of 30); ``--release`` SIGNOFF FAIL on mutants alone, 28 passed with the lock; own checks 9 of 10 (net capacitance 57.7%); 2 h 43 min; see release13.rst
+   * - tree14 t1 to t5
+     - the tree stage on 1.4's placement with spares; t1 in the run at 0c13b46, t2 to t5 in the working build
+     - 6
+     - clock tree
+     - +5.0 (t4)
+     - 0
+     - +5.6 (t4, FF)
+     - 
+     - 
+     - port registers -24.8 to +49.2 ps at SS (t1, spare flops as sinks), -23.9 to +27.5 and +34.5 at FF (t2, kept), -51.0 (t3), -23.1 to +28.2 and +34.7 at FF (t4, kept), t4 again (t5); see release14.rst
+   * - eco14-standin
+     - the metal-only stage on t1's routed database, net4476 re-driven by two spare buffers
+     - 4
+     - metal-only stage, frozen, equivalence and structure
+     - +17.2
+     - 0
+     - -0.5 (FF, before any ECO round)
+     - 0
+     - 
+     - cells added 0, moved 0, 5 nets rerouted; frozen failed M1 to M5 with the signal layers listed, which showed that sign-off holds the listed layers; see eco14.rst
+   * - release14
+     - bf11643 to detailed route, 7eed3ac and then 69e6ebc from the ECO rounds, fresh clone; the release run of 1.4
+     - 8
+     - synthesis to sign-off
+     - +16.00 (sign-off)
+     - 0
+     - +7.00 (sign-off, FF)
+     - 0
+     - 0
+     - 65,624 cells (1,920 spares), 33,313 um2 die; passes 1 and 2 SIGNOFF FAIL on clock slew (126.3 and 140.7 ps); pass 3 SIGNOFF OPEN with 27 passed, only mutants open; ``--release`` SIGNOFF FAIL on mutants alone, 28 passed; own checks 10 of 12 (net capacitance 57.3%, port registers 34.4 ps); see release14.rst
+   * - eco14
+     - the metal-only stage on release14's final database at 69e6ebc, net4476 re-driven by two spare buffers
+     - 10
+     - metal-only stage, frozen, equivalence and structure
+     - +16.0 (stage extraction)
+     - 0
+     - +3.3 (stage extraction, FF)
+     - 0
+     - 
+     - cells added 0, moved 0, 4 nets rerouted; frozen, equivalence and structure pass; drc, lvs and sign-off timing not run; see eco14.rst
 
 Records
 -------
@@ -682,3 +722,9 @@ Records
 * ``release13.rst``: the release run of 1.3 on the new floorplan, with the
   ECO's clock sink step after a first pass that failed on two clock pins;
   every check that release12 passed passes.
+* ``release14.rst``: the release run of 1.4 with spare cells; the tree
+  trials for the port registers, and two passes that failed on one
+  spread leaf's clock slew before the ECO split its pins.
+* ``eco14.rst``: the metal-only stage on a stand-in and on release14's
+  base; no cell added or moved, and sign-off's frozen check passes with
+  the supply mesh held.

@@ -140,7 +140,6 @@ if {[catch {
   if {$chained != $scan_flops} {
     lappend problems "[expr {$scan_flops - $chained}] of $scan_flops scan flops on no chain"
   }
-
 } message]} {
   puts "FAIL scan balance: $message"
   exit 1
