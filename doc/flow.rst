@@ -298,17 +298,28 @@ chosen from the clock arrivals when it is read.
   loads of a net still read over 288 ps on the extracted parasitics, they
   get a ``BUFx4_ASAP7_75t_R`` of their own, placed halfway from the driver
   to their mean location. Register clock pins over the tree's 60 ps sink
-  limit at SS on the extraction get a clock buffer of their own at their
-  centre, inserted on their leaf net: a ``BUFx4`` for up to eight pins and
-  a ``BUFx12f`` for more. A leaf that a round has already buffered gets
-  its buffer resized to ``BUFx12f`` in place of a second one. Release14's
-  first pass had one ``BUFx4`` on 32 pins, stacked a second behind it in
-  round 2, and failed sign-off at 126.3 ps of clock slew. Setup follows, with
-  3 ps when the WNS is under 3 ps (at most 3,000 moves), and hold to 7 ps
-  for a goal of 5 ps.
+  limit at SS on the extraction are split by halves along the longer side
+  of their spread into groups of at most six. Each group gets a clock
+  buffer at its centre, inserted on the leaf net: a ``BUFx4``, or a
+  ``BUFx12f`` where a pin lies over 10 um from the centre. A leaf that a
+  round has already buffered gets its buffer resized to ``BUFx12f`` in
+  place of a second one. Release14's first attempt put one ``BUFx4`` on
+  32 pins spread over 67 by 92 um, stacked a second behind it in round 2,
+  and failed sign-off at 126.3 ps of clock slew; one ``BUFx12f`` failed at
+  140.7 ps.
+* Port registers more than 25 ps before their clock's mean arrival at SS
+  or FF on the extraction get a ``BUFx4`` of their own at their centre, on
+  their leaf net, shared by the early ones of a leaf. The tree stage
+  balances the port registers on its estimate of the clock wires, and on
+  release14's first attempt two SRAM read registers at scan chain ends,
+  left within 20 ps by the tree stage, read 34 ps early at SS once routed,
+  against the specification's 30 ps. The buffer delays only them, and the
+  rest of their leaf keeps its clock.
+* Setup follows, with 3 ps when the WNS is under 3 ps (at most 3,000
+  moves), and hold to 7 ps for a goal of 5 ps.
 * Round 2 repairs again only if round 1's extraction still shows a setup
-  miss, hold under 5 ps, routing violations, a load over 288 ps or a
-  register clock pin over 60 ps.
+  miss, hold under 5 ps, routing violations, a load over 288 ps, a
+  register clock pin over 60 ps or a port register over 25 ps early.
   Otherwise it keeps the database.
 * Round 3 does the same in shift mode, with ``shift.sdc`` and the FF corner
   alone, where shift hold binds. The SE pins of the clock gates are held

@@ -37,3 +37,42 @@ proc read_extracted_parasitics {spef {corners {SS FF}}} {
     read_spef -corner $corner $spef
   }
 }
+
+# PORT REGISTERS
+# The register cells at the ends of timed paths from the given input ports
+# and to the given output ports, as a dict keyed by name.
+proc port_register_cells {inputs outputs} {
+  set cells {}
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return $cells
+}
+
+# Each port register clock pin's offset from its clock's mean arrival (ps),
+# the largest over the loaded corners. The mean is taken over every register
+# clock pin of the clock, macros aside, as the port budgets count it.
+proc port_register_offsets {port_registers} {
+  set offsets {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sums {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $seconds}]
+      }
+    }
+    dict for {pin corners} $pins {
+      if {![dict exists $port_registers [sta::get_full_name [$pin instance]]]} continue
+      dict for {corner seconds} $corners {
+        set offset [expr {($seconds - [dict get $sums $corner] / [dict size $pins]) * 1e12}]
+        if {![dict exists $offsets $pin] || abs($offset) > abs([dict get $offsets $pin])} {
+          dict set offsets $pin $offset
+        }
+      }
+    }
+  }
+  return $offsets
+}

@@ -334,32 +334,14 @@ puts $chain_line
 # for up to five rounds. An early leaf that already has the weakest buffer
 # is fed through one more of it in each round: on release 1.0's placement
 # two leaves began 73 and 85 ps early at SS and needed three such stages.
-set port_registers {}
-foreach pin [get_fanout -from [get_ports $port_register_inputs] -endpoints_only -flat] {
-  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-}
-foreach pin [get_fanin -to [get_ports $port_register_outputs] -startpoints_only -flat] {
-  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-}
+set port_registers [port_register_cells $port_register_inputs $port_register_outputs]
 
 proc port_leaf_offsets {port_registers} {
   set offsets {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    set sums {}
-    dict for {pin corners} $pins {
-      dict for {corner seconds} $corners {
-        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $seconds}]
-      }
-    }
-    dict for {pin corners} $pins {
-      if {![dict exists $port_registers [sta::get_full_name [$pin instance]]]} continue
-      set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
-      dict for {corner seconds} $corners {
-        set offset [expr {($seconds - [dict get $sums $corner] / [dict size $pins]) * 1e12}]
-        if {![dict exists $offsets $leaf] || abs($offset) > abs([dict get $offsets $leaf])} {
-          dict set offsets $leaf $offset
-        }
-      }
+  dict for {pin offset} [port_register_offsets $port_registers] {
+    set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if {![dict exists $offsets $leaf] || abs($offset) > abs([dict get $offsets $leaf])} {
+      dict set offsets $leaf $offset
     }
   }
   return $offsets

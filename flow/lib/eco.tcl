@@ -241,9 +241,29 @@ if {$eco_mode eq "func"} {
   }
 }
 puts $report "register clock pins over $clock_sink_slew_ps ps at SS: [llength $slow_sinks]"
+
+# EARLY PORT REGISTERS
+# The tree stage balances the port registers on its own estimate of the
+# clock wires, and routing moves some of them. On release14 the two SRAM
+# read registers that end scan chains on clknet_leaf_83, left within 20 ps
+# by the tree stage, were 34 ps before core_clk's mean at SS once routed,
+# against the specification's 30 ps. A port register more than 25 ps early
+# at a corner of the round gets a clock buffer of its own, shared with the
+# early ones of its leaf, which delays it by one buffer and leaves the rest
+# of the leaf as it was.
+set early_ports {}
+if {$eco_mode eq "func"} {
+  set port_bound_ps [expr {$port_register_spread_ps - 5}]
+  dict for {pin offset} [port_register_offsets [port_register_cells $port_register_inputs $port_register_outputs]] {
+    if {$offset < -$port_bound_ps && $pin ni $slow_sinks} {
+      lappend early_ports $pin
+    }
+  }
+  puts $report "port register clock pins over $port_bound_ps ps early: [llength $early_ports]"
+}
 if {$eco_round > 1 && $setup_wns >= 0 && $hold_wns >= $eco_hold_goal_ps && !$input_violations && !$slow_load_count &&
-    ![llength $slow_sinks]} {
-  puts $report "round $eco_round: no setup, hold or slew miss left, the database is kept"
+    ![llength $slow_sinks] && ![llength $early_ports]} {
+  puts $report "round $eco_round: no setup, hold, slew or port register miss left, the database is kept"
   close $report
   write_db $block_dir/$eco_name.odb
   file copy -force $before_spef $block_dir/${eco_name}_after.spef
@@ -372,6 +392,23 @@ dict for {name all_pins} $by_leaf {
     puts [format "eco: %s, %d register clock pins over %d ps, buffered by %s at (%.1f, %.1f)" $name [llength $pins] \
       $clock_sink_slew_ps [get_full_name $buffer] {*}$location]
     incr sink_buffers
+  }
+}
+
+set by_leaf {}
+foreach pin $early_ports {
+  dict lappend by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set port_buffers 0
+dict for {name all_pins} $by_leaf {
+  foreach pins [pin_groups $all_pins 6] {
+    lassign [pin_centre $pins] sum_x sum_y
+    set location [list [expr {$sum_x / $units}] [expr {$sum_y / $units}]]
+    set buffer [buffer_loads [lindex $clock_tree_buffers 0] $pins $location eco_portbuf_$port_buffers eco_portnet_$port_buffers]
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts [format "eco: %s, %d port register clock pins over %d ps early, buffered by %s at (%.1f, %.1f)" $name [llength $pins] \
+      $port_bound_ps [get_full_name $buffer] {*}$location]
+    incr port_buffers
   }
 }
 
