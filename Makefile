@@ -244,8 +244,10 @@ $(METAL_DIR)/6_final.gds: $(METAL_DIR)/stamps/metal
 	@mkdir -p $(METAL_DIR)/logs
 	METAL_DIR=$(METAL_DIR) $(call openroad_at,$(ROUTE_THREADS)) flow/lib/eco_metal.tcl 2>&1 | tee $(METAL_DIR)/logs/metal.log
 
+# Its figures go to runs/signoff.csv under the configuration's own name, apart
+# from the release's, as the record check wants a row for each configuration.
 signoff-metal: $(METAL_DIR)/6_final.gds
-	-signoff run signoff/$(BLOCK)_metal.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(BLOCK)_metal 2>&1 | tee $(METAL_DIR)/logs/signoff.log
+	-signoff run signoff/$(BLOCK)_metal.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(BLOCK)_metal 2>&1 | tee $(METAL_DIR)/logs/signoff.log
 	STAGE_DB=$(METAL_DIR)/6_final.odb SPARES_USED=$(METAL_DIR)/spares_used.txt \
 	  $(call openroad_at,$(CHECK_THREADS)) scripts/check_spares.tcl 2>&1 | tee $(METAL_DIR)/logs/check_spares.log
 
