@@ -6,7 +6,7 @@ One copy sits in each pipe, between the prediction stage on its west edge
 and the transform and entropy stage on its east edge. It is one flat hard
 block on ASAP7, 258.12 x 129.06 um, with two asynchronous clocks, 11 SRAM
 macros and its own power mesh up to M9. This is release 1.4 (commit
-69e6ebc), derivative 1.1's design, which has one palette engine where
+39f796c), derivative 1.1's design, which has one palette engine where
 release 1.0 had three, on a die 20.5% smaller. Release 1.3 changed only
 the floorplan inside the same outline, ports and pin edges, and release
 1.4 adds spare cells inside it.
@@ -15,24 +15,16 @@ provide and what it can rely on.
 The ports and the register map are in the Salmon-PAL interface, and the
 function and the schedule are in the Salmon-PAL specification.
 
-Figures marked release11c come from the derivative's release run of
+Figures marked release14 come from the release run of 1.4,
 ``make signoff`` in a fresh clone: its final database, its hand-off views
-and their read-back, its sign-off and its own checks. The clone began at
-commit 5fd2e53 and moved to c3aced0 before the clock tree, so its tree,
-routing, ECO rounds, finish, hand-off and sign-off ran at c3aced0. Its
-synthesis, placement and clock tree databases are identical to those of
-release11b, the run before it. Release12, the release run of 1.2 at
-2353ace, rebuilt release11c's databases byte for byte from the floorplan
-to the final database, and wrote the same netlist, DEF, LEF, Liberty views
-and SDC files, and GDS with the same geometry, so every release11c figure
-here holds for release 1.2. One check that was made only on release 1.0's
-run10 (commit 232a2ac) is marked run10. Release13, the release run of 1.3,
-passed the same hand-off read-back (1,544 port figures within 5 ps), but
-the clock and port timing figures below were not measured again on it and
-are release 1.2's. Its pin positions and sign-off figures are marked
-release13. Release14, the release run of 1.4, passed the same read-back
-on its final database, and its timing figures were not measured again
-either.
+and their read-back, its sign-off and its own checks, all at commit
+39f796c in one run. ``scripts/integration_figures.py`` reads every such
+figure from a build folder, and fails when one is missing.
+
+A few checks were made only on older runs and keep their marks. Release11c
+is the derivative's release run of 1.1, whose clock tree, routing, finish,
+hand-off and sign-off ran at commit c3aced0. Run10 is a run of release 1.0
+at commit 232a2ac.
 
 Hand-off views
 --------------
@@ -68,7 +60,7 @@ view from ``6_final.odb`` and its extraction.
        only that corner loaded. ``VDD`` and ``VSS`` are supply pins.
    * - netlist
      - ``salmon_pal.v``
-     - flat, filler and tap cells left out (release11c: 63,490 instances,
+     - flat, filler and tap cells left out (release14: 65,636 instances,
        the 11 macros included)
    * - SPEF
      - ``salmon_pal.spef``
@@ -84,7 +76,7 @@ view from ``6_final.odb`` and its extraction.
 The kit's extraction rules (``rcx_patterns.rules``) hold a single density
 model, so ASAP7 has one RC corner. There is no slow or fast SPEF to give.
 The one extraction serves SS, TT and FF, in the flow and at sign-off alike.
-The sign-off run of release11c wrote its SS, TT and FF parasitics from
+The sign-off run of release14 wrote its SS, TT and FF parasitics from
 the same rules, and they equal ``6_final.spef`` apart from the date line.
 
 The read-back (``scripts/handoff_readback.tcl``) reads the LEF, each
@@ -94,7 +86,7 @@ OpenSTA from the netlist and the SPEF at SS and FF. It fails when the port
 names and directions of the netlist, the LEF and the views differ, when a
 pin, an obstruction or a supply pin is out of place, or when a port's
 figure through a Liberty view differs from the flat figure by more than
-5 ps. Its report is ``handoff/readback.rpt``. On release11c it passed,
+5 ps. Its report is ``handoff/readback.rpt``. On release14 it passed,
 with 1,544 port figures of the SS and FF views within 5.0 ps, and gave
 these worst differences (ps):
 
@@ -129,7 +121,7 @@ these worst differences (ps):
      -
    * - north outputs
      - clock-to-output
-     - -0.5
+     - -0.6
      - -0.5
      -
    * - scan outputs
@@ -139,26 +131,27 @@ these worst differences (ps):
      -
    * - all outputs
      - earliest output
-     - up to +27.0
-     - up to +13.3
+     - up to +27.8
+     - up to +13.8
      - known, see below
    * - resets
      - setup
-     - +292.8
-     - +172.8
+     - +296.8
+     - +176.3
      - known, see below
 
 With the slow view read in place of the fast one (``FAULT=1``) on
 release11c's views, the check failed in nine port groups, by up to
 260.5 ps (``scan_out[14]``). On release 1.0's run10 an FF view written
 with the kit's driving cell on the clock ports failed it by up to 11 ps.
-That fault has not been run on the derivative.
+That fault has not been run on the derivative, and neither fault was run
+again on release14.
 
 Pins and layers
 ---------------
 
-Positions are along the edge, from the south-west corner, in um
-(release13).
+Positions are pin centres along the edge, from the south-west corner, in
+um (release14).
 Each group alternates between its two layers.
 
 .. list-table::
@@ -212,7 +205,7 @@ Clocks
    * - ``reg_clk``
      - 100 MHz
      - the reg_clk side of the register port and its reset synchronizer
-       (release11c: 89 registers, 87 of them scan flops)
+       (release14: 89 registers, 87 of them scan flops)
 
 The two clocks are asynchronous, and no phase relation between them is
 needed. The block has no generated clocks, and its clock gates are inside
@@ -223,7 +216,7 @@ Clocking, resets and test. The testbench runs only the ratio of 10.
 The chip balances its clock tree to the block's insertion delay, from an
 ideal edge at the block's pin to the mean arrival at its registers (clock
 gates and lockup latches left out). The port budgets below count from that
-mean. Release11c, from the read-back's flat timing:
+mean. Release14, from the read-back's flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -233,15 +226,15 @@ mean. Release11c, from the read-back's flat timing:
      - SS: mean (range)
      - FF: mean (range)
    * - ``core_clk``
-     - 264.3 ps (228.7 to 300.8)
-     - 165.9 ps (140.7 to 192.9)
+     - 277.0 ps (228.9 to 368.2)
+     - 174.1 ps (145.0 to 245.1)
    * - ``reg_clk``
-     - 296.8 ps (293.7 to 299.3)
-     - 174.3 ps (172.4 to 176.6)
+     - 299.1 ps (294.0 to 301.6)
+     - 176.4 ps (172.0 to 178.8)
 
-Release11c's sign-off reads the same means with a BUFx4 driving the clock
-pin, which adds its own delay: 298.1 and 177.5 ps for ``core_clk``, 306.5
-and 178.5 ps for ``reg_clk``.
+Release14's sign-off reads the same means with a BUFx4 driving the clock
+pin, which adds its own delay: 290.0 and 179.8 ps for ``core_clk``, 310.7
+and 181.3 ps for ``reg_clk``.
 
 Port timing
 -----------
@@ -281,9 +274,9 @@ clock arrival at the block's registers.
 * The block assumes a BUFx4 driver on every input and a 10 fF load on every
   output, with a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
 * The specification holds the registers on port paths within 30 ps of the
-  mean arrival, and the clock tree stage reports their spread. Release11c
-  meets this at SS, TT and FF for all 372 ``core_clk`` and 80 ``reg_clk``
-  port registers. The furthest is 15.0 ps late at SS (``core_clk``), and
+  mean arrival, and the clock tree stage reports their spread. Release14
+  meets this at SS, TT and FF for all 373 ``core_clk`` and 79 ``reg_clk``
+  port registers. The furthest is 25.8 ps late at FF (``core_clk``), and
   the figures below include that spread.
 * West and east traffic is valid-only, with no backpressure. The east
   outputs come straight from registers, and ``east_data`` and ``east_side``
@@ -293,7 +286,7 @@ clock arrival at the block's registers.
   and ``reg_rdata`` come from ``reg_clk`` registers.
 
 As built, from an ideal clock edge at the block's pin with a 10 fF load
-and no derate, release11c gives these figures (ps), from the read-back's
+and no derate, release14 gives these figures (ps), from the read-back's
 flat timing of the hand-off netlist and SPEF. A negative setup means that
 data may arrive after the edge at the pin.
 
@@ -307,48 +300,48 @@ data may arrive after the edge at the pin.
      - FF
    * - west
      - setup, hold
-     - -101.0 to -45.3, 93.9 to 147.2
-     - -92.8 to -66.7, 90.4 to 117.5
+     - -69.1 to 11.3, 44.2 to 112.0
+     - -85.5 to -53.3, 81.0 to 111.5
    * - north in
      - setup, hold
-     - -163.0 to -134.0, 176.4 to 201.5
-     - -111.5 to -98.1, 119.4 to 131.8
+     - -153.8 to -115.9, 154.2 to 191.9
+     - -106.8 to -89.4, 110.1 to 126.6
    * - scan in
      - setup, hold
-     - -144.8 to -44.3, 111.4 to 204.2
-     - -97.5 to -32.3, 66.9 to 124.5
+     - -150.9 to -14.5, 68.1 to 217.7
+     - -108.4 to -16.6, 46.3 to 135.6
    * - east
      - clock-to-output
-     - 394.3 to 532.4
-     - 230.7 to 294.8
+     - 396.7 to 632.2
+     - 232.1 to 347.6
    * - north out
      - clock-to-output
-     - 426.0 to 467.2
-     - 239.4 to 258.1
+     - 449.1 to 517.0
+     - 251.7 to 279.4
    * - scan out
      - clock-to-output
-     - 394.3 to 642.2
-     - 231.8 to 381.3
+     - 432.3 to 704.4
+     - 251.8 to 407.6
    * - resets
      - path to the synchronizers
-     - 252.0 to 387.8
-     - 124.3 to 180.2
+     - 281.3 to 434.9
+     - 138.0 to 202.4
 
 Using the Liberty views
 -----------------------
 
 Each view holds, per input, one setup and one hold value against the
 clock pin, and per output one clock-to-output table over the load. These
-agree with the flat figures within 1 ps (release11c: 0.6 ps), but some
+agree with the flat figures within 1 ps (release14: 0.6 ps), but some
 properties of the model must be allowed for at the chip:
 
 * The views carry no derate. The block's 5% (10% on the macros) moves its
-  own port figures by up to 24 ps at SS and 14 ps at FF on inputs, and by
-  up to 32 and 19 ps on outputs (release11c). The chip adds this as
+  own port figures by up to 28.0 ps at SS and 16.3 ps at FF on inputs, and
+  by up to 35.2 and 20.4 ps on outputs (release14). The chip adds this as
   margin, or times the block flat.
 * The views hold the late clock-to-output only, and use it for hold too.
-  On release11c the earliest output is up to 27.0 ps (SS) and 13.3 ps (FF)
-  sooner on the east and scan outputs, and 15.2 and 7.0 ps on the north
+  On release14 the earliest output is up to 27.8 ps (SS) and 13.8 ps (FF)
+  sooner on the east and scan outputs, and 17.1 and 7.6 ps on the north
   outputs, so the chip's hold at a receiving register must keep that
   margin.
 * The arcs assume an ideal clock edge at the pin. The views are written
@@ -357,9 +350,9 @@ properties of the model must be allowed for at the chip:
 * The reset arcs are not the block's bound. The block bounds each reset
   from its pin to the synchronizer's clear pins, without clock latency, to
   one ``core_clk`` cycle, and the model turns that into a setup arc that
-  counts the latency. On release11c it reads 293 ps (SS) and 173 ps (FF)
-  more lenient than the bound. The chip bounds the resets itself. The
-  block's own share is in the table above, so 612 ps at SS remain for the
+  counts the latency. On release14 it reads 296.8 ps (SS) and 176.3 ps
+  (FF) more lenient than the bound. The chip bounds the resets itself. The
+  block's own share is in the table above, so 565.1 ps at SS remain for the
   path up to the pin.
 * The views cover functional mode, with ``test_mode`` and ``scan_en`` low.
   Shift is timed flat, from the netlist, the SPEF and the shift SDC.
@@ -518,13 +511,13 @@ open. ``scan_en`` selects shift.
        each chain and carry no meaning.
 
 * The 16 chains are stitched after placement and balanced within 10%
-  (release11c: 544 to 545 flops each, 8,712 in all). ``scan_chains.txt``
+  (release14: 544 to 545 flops each, 8,712 in all). ``scan_chains.txt``
   gives their order.
 * Shift runs at 10 ns (100 MHz). ``core_clk`` and ``reg_clk`` must come
   from one tester source, because the shift constraints time both pins as
   one clock. Every input and output, the reset pins included, has a 4.0 ns
-  budget against it. Release11c signed off shift with +4.84 ns of setup
-  slack at SS and +14.49 ps (SS) and +7.17 ps (FF) of hold slack.
+  budget against it. Release14's sign-off gives shift +4.79 ns of setup
+  slack at SS and +12.55 ps (SS) and +6.86 ps (FF) of hold slack.
 * The ``reg_clk`` registers sit at the end of one chain, behind a lockup
   latch that is open while ``core_clk`` is low.
 * The four flops of the two reset synchronizers clear asynchronously and
@@ -535,7 +528,7 @@ Power
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide at a
 pitch of 21.6 um for each net, running north to south from 2.15 to
-126.91 um (release11c). There are 12 ``VDD`` straps, the first at 6.45 um
+126.91 um (release14). There are 12 ``VDD`` straps, the first at 6.45 um
 from the west edge, and 12 ``VSS`` straps, the first at 3.25 um. M8 holds
 the block's
 east to west straps under them. The chip feeds every M9 pin, since the
@@ -543,9 +536,9 @@ block's drop is computed with all of them fed.
 
 The specification's limit is a static drop of 3% per rail. The drops of
 the chip's grid up to the block's pins and of the block's own grid add, so
-the limit is shared between the levels. At sign-off release11c's block
-used 1.63% on ``VDD`` and 1.30% on ``VSS``, at the workload's power, which
-leaves the chip's grid 1.37% and 1.70% where the chip holds the sum to the
+the limit is shared between the levels. At sign-off release14's block
+used 1.46% on ``VDD`` and 1.44% on ``VSS``, at the workload's power, which
+leaves the chip's grid 1.54% and 1.56% where the chip holds the sum to the
 same 3%.
 
 Estimates
@@ -557,11 +550,12 @@ the specification's macro power (3.0 mW per 256x128, 2.0 mW per 256x64 and
 1.2 mW per 128x64 and 256x32).
 
 * The block's own slack at SS and FF rests on these views wherever a path
-  starts or ends at a macro, so release11c's sign-off slack (setup
-  +8.95 ps at SS, hold +15.03 ps at SS and +7.17 ps at FF) is an estimate.
+  starts or ends at a macro, so release14's sign-off slack (setup
+  +16.00 ps at SS, hold +12.15 ps at SS and +6.86 ps at FF) is an estimate.
 * The IR drop figures rest on the specification's macro power and are
   estimates.
 * No port path starts or ends at a macro (checked in OpenSTA at FF on
   release11c's netlist view, over the 459 register pins at the far ends of
   the paths from and to every port), so the port figures, the Liberty views
-  and the insertion delays above do not depend on the macro views.
+  and the insertion delays above do not depend on the macro views. The
+  check was not run again on release14.
