@@ -303,7 +303,7 @@ chosen from the clock arrivals when it is read.
   buffer at its centre, inserted on the leaf net: a ``BUFx4``, or a
   ``BUFx12f`` where a pin lies over 10 um from the centre. A leaf that a
   round has already buffered gets its buffer resized to ``BUFx12f`` in
-  place of a second one. Release14's first attempt put one ``BUFx4`` on
+  place of a second one. Release14a put one ``BUFx4`` on
   32 pins spread over 67 by 92 um, stacked a second behind it in round 2,
   and failed sign-off at 126.3 ps of clock slew; one ``BUFx12f`` failed at
   140.7 ps.
@@ -311,7 +311,7 @@ chosen from the clock arrivals when it is read.
   or FF on the extraction get a ``BUFx4`` of their own at their centre, on
   their leaf net, shared by the early ones of a leaf. The tree stage
   balances the port registers on its estimate of the clock wires, and on
-  release14's first attempt two SRAM read registers at scan chain ends,
+  release14a two SRAM read registers at scan chain ends,
   left within 20 ps by the tree stage, read 34 ps early at SS once routed,
   against the specification's 30 ps. The buffer delays only them, and the
   rest of their leaf keeps its clock.

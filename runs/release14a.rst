@@ -1,14 +1,15 @@
-Release14: the release run of 1.4
-=================================
+Release14a: first attempt at the release run of 1.4
+===================================================
 
-Release14 is the release run of Salmon-PAL 1.4: ``make signoff`` in a
-fresh clone with an empty build folder, on 15 cores. 1.4 adds 80
-groups of spare cells to release 1.3's base for changes made in metal
+Release14a was the first attempt at the release run of Salmon-PAL 1.4:
+``make signoff`` in a fresh clone with an empty build folder, on 15 cores.
+Release14 (runs/release14.rst) is the release run that replaced it. 1.4
+adds 80 groups of spare cells to release 1.3's base for changes made in metal
 only, as the specification's Spare cells section gives them. The RTL, the
 bench, the limits, the floorplan and the synthesised netlist are release
 1.3's; the netlist is byte for byte release13's.
 
-It is not one uninterrupted run. Its first pass ran every stage at
+It was not one uninterrupted run. Its first pass ran every stage at
 bf11643 and failed sign-off on the clock slew of 32 register clock pins on
 one leaf. The clone moved to 7eed3ac and ran again from the ECO rounds,
 and failed on the same pins. It moved to 69e6ebc, which splits such a
@@ -17,7 +18,7 @@ the finish and ``make signoff`` a third time: SIGNOFF OPEN with mutants
 the only open check. No file that the stages up to detailed route read
 differs between bf11643 and 69e6ebc.
 
-.. image:: release14_routed.png
+.. image:: release14a_routed.png
 
 Cells by unit, the spare cells in red, the 11 macros, the core_clk tree
 and the engine's field, from the final database without fill.
@@ -169,7 +170,7 @@ of the spare flops on that leaf.
 Placement and the spares
 ------------------------
 
-.. image:: release14_place.png
+.. image:: release14a_place.png
 
 The placement stage inserted 80 groups of 24 cells (1,920 cells,
 222.8 um2) after global placement and legalized them with the design.
@@ -223,7 +224,7 @@ counterpart, tied inputs and open outputs. ``runs/signoff.csv`` holds the
 run's recorded figures.
 
 =====================================  ================  ================
-figure                                 release14         release13
+figure                                 release14a        release13
 =====================================  ================  ================
 setup, func SS, TT, FF                 +16.00, +156.6,   +22.91 ps at SS
                                        +229.3 ps
@@ -288,10 +289,10 @@ wrote, and fails on mutants alone:
 Not done
 --------
 
-* The run is three passes at three commits, not one uninterrupted run.
-* The metal-only rehearsal on release14's base ran only sign-off's
-  frozen, equivalence and structure checks (runs/eco14.rst).
-* The integration notes' timing figures were not measured again on
-  release14; they stay release 1.2's.
+* The run was three passes at three commits, not one uninterrupted run.
+  Release14 is that run, at a later commit.
+* The port registers missed the specification's 30 ps: two were 34.4 ps
+  early at SS on the final database. Release14's ECO buffers them.
+* The integration notes' timing figures were not measured on release14a.
 * The floorplan check was run by CI at bf11643 on its own placement, not
   on this build's placed database.
