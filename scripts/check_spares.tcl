@@ -108,6 +108,7 @@ if {[catch {
 
   set channels [spare_keepouts 1]
   set complete {}
+  set taken {}
   dict for {group insts} $groups {
     set names {}
     set group_ok 1
@@ -134,6 +135,7 @@ if {[catch {
       }
       if {[dict exists $used [$inst getName]]} {
         set group_ok 0
+        dict set taken $group 1
         continue
       }
       if {[spare_overlaps $channels {*}[spare_box_um $box]]} {
@@ -201,17 +203,22 @@ if {[catch {
         set group_ok 0
       }
     }
+    set centre [list $group [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
     if {$group_ok} {
-      lappend complete [list $group [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+      lappend complete $centre
+    } elseif {[dict exists $taken $group]} {
+      dict set taken $group $centre
     }
   }
 
-  # Every planned centre has a complete group near it.
+  # Every planned centre has a complete group near it, or the group whose
+  # spares a metal-only change has taken.
   set centres [spare_centres]
   foreach centre $centres {
     lassign $centre cx cy
     set found 0
-    foreach group $complete {
+    foreach group [concat $complete [dict values $taken]] {
+      if {[llength $group] != 3} continue
       lassign $group name gx gy
       if {abs($gx - $cx) + abs($gy - $cy) <= $centre_tolerance} {
         set found 1
@@ -259,6 +266,9 @@ if {[catch {
   set share [expr {100.0 * $spare_area / $logic_area}]
   lappend figures [format "%d groups (%d complete, %d planned), %d cells, %.1f um2, %.2f%% of the other cells' %.0f um2" \
     [dict size $groups] [llength $complete] [llength $centres] $spare_count $spare_area $share $logic_area]
+  if {[dict size $taken]} {
+    lappend figures "groups whose spares the change took: [lsort -integer [dict keys $taken]]"
+  }
   if {$share < [lindex $area_range 0] || $share > [lindex $area_range 1]} {
     fail area [format "spares are %.2f%% of the cell area, outside %.0f%% to %.0f%%" $share {*}$area_range]
   }
