@@ -194,8 +194,7 @@ interfaces is where the M4 nets went. M7 carries five nets in both, so its
 release12), and release13's routed wires at that RC 52.7%.
 
 Release14, with 1.4's spare cells on the same floorplan, measured it again
-on its own global route and final databases (the own check of its third
-pass):
+on its own global route and final databases:
 
 .. list-table::
    :header-rows: 1
@@ -211,20 +210,20 @@ pass):
      - 545
      - 59.3%
      - 537
-     - 59.6%
-     - -2.3% (-17.8, +15.0)
+     - 59.2%
+     - -2.3% (-17.8, +14.9)
    * - M3
      - 1,822
      - 76.1%
-     - 1,807
-     - 77.0%
-     - +1.6% (-7.0, +21.0)
+     - 1,808
+     - 77.1%
+     - +1.6% (-7.0, +22.6)
    * - M4
      - 646
      - 38.7%
      - 658
      - 39.7%
-     - -11.5% (-25.5, +3.7)
+     - -11.5% (-25.6, +3.7)
    * - M5
      - 354
      - 60.2%
@@ -236,19 +235,19 @@ pass):
      - 40.6%
      - 1,321
      - 38.8%
-     - -0.1% (-21.1, +42.2)
+     - -0.1% (-21.1, +42.0)
    * - M7
      - 5
      - 20.0%
      - 4
      - 50.0%
-     - -13.0% (-19.1, -1.4)
+     - -13.0% (-19.1, -1.9)
    * - all
      - 4,694
      - 57.7%
-     - 4,694
+     - 4,695
      - 57.3%
-     - -0.9% (-18.5, +24.3)
+     - -1.0% (-18.5, +24.3)
 
 
 The spares move no layer by more than a few points, and the total reads
