@@ -630,7 +630,7 @@ A record of each run that decided something follows the table.
      - +5.6 (t4, FF)
      - 
      - 
-     - port registers -24.8 to +49.2 ps at SS (t1, spare flops as sinks), -23.9 to +27.5 and +34.5 at FF (t2, kept), -51.0 (t3), -23.1 to +28.2 and +34.7 at FF (t4, kept), t4 again (t5); see release14.rst
+     - port registers -24.8 to +49.2 ps at SS (t1, spare flops as sinks), -23.9 to +27.5 and +34.5 at FF (t2, kept), -51.0 (t3), -23.1 to +28.2 and +34.7 at FF (t4, kept), t4 again (t5); see release14a.rst
    * - eco14-standin
      - the metal-only stage on t1's routed database, net4476 re-driven by two spare buffers
      - 4
@@ -641,8 +641,8 @@ A record of each run that decided something follows the table.
      - 0
      - 
      - cells added 0, moved 0, 5 nets rerouted; frozen failed M1 to M5 with the signal layers listed, which showed that sign-off holds the listed layers; see eco14.rst
-   * - release14
-     - bf11643 to detailed route, 7eed3ac and then 69e6ebc from the ECO rounds, fresh clone; the release run of 1.4
+   * - release14a
+     - bf11643 to detailed route, 7eed3ac and then 69e6ebc from the ECO rounds, fresh clone; the first attempt at the release run of 1.4
      - 8
      - synthesis to sign-off
      - +16.00 (sign-off)
@@ -650,17 +650,37 @@ A record of each run that decided something follows the table.
      - +7.00 (sign-off, FF)
      - 0
      - 0
-     - 65,624 cells (1,920 spares), 33,313 um2 die; passes 1 and 2 SIGNOFF FAIL on clock slew (126.3 and 140.7 ps); pass 3 SIGNOFF OPEN with 27 passed, only mutants open; ``--release`` SIGNOFF FAIL on mutants alone, 28 passed; own checks 10 of 12 (net capacitance 57.3%, port registers 34.4 ps); see release14.rst
-   * - eco14
-     - the metal-only stage on release14's final database at 69e6ebc, net4476 re-driven by two spare buffers
+     - 65,624 cells (1,920 spares), 33,313 um2 die; passes 1 and 2 SIGNOFF FAIL on clock slew (126.3 and 140.7 ps); pass 3 SIGNOFF OPEN with 27 passed, only mutants open; ``--release`` SIGNOFF FAIL on mutants alone, 28 passed; own checks 10 of 12 (net capacitance 57.3%, port registers 34.4 ps); see release14a.rst
+   * - eco14a
+     - the metal-only stage on release14a's final database at 69e6ebc, net4476 re-driven by two spare buffers
      - 10
-     - metal-only stage, frozen, equivalence and structure
-     - +16.0 (stage extraction)
+     - metal-only stage and a whole sign-off run of the metal configuration
+     - +16.00 (sign-off)
      - 0
-     - +3.3 (stage extraction, FF)
+     - +7.00 (sign-off, FF)
      - 0
-     - 
-     - cells added 0, moved 0, 4 nets rerouted; frozen, equivalence and structure pass; drc, lvs and sign-off timing not run; see eco14.rst
+     - 0
+     - cells added 0, moved 0, 4 nets rerouted; 28 checks passed with drc and lvs; SIGNOFF FAIL on record alone (no row of the configuration's own), mutants open; see eco14.rst
+   * - release14
+     - 39f796c, fresh clone, one uninterrupted run; the release run of 1.4
+     - 8
+     - synthesis to sign-off
+     - +16.00 (sign-off)
+     - 0
+     - +6.86 (sign-off, FF)
+     - 0
+     - 0
+     - 65,625 cells (1,920 spares), 33,313 um2 die; the ECO buffered two early port registers; SIGNOFF OPEN with 27 passed, only mutants open; ``--release`` SIGNOFF FAIL on mutants alone, 28 passed with the lock and the record; own checks 11 of 12 (net capacitance 57.3%); 1 h 54 min; see release14.rst
+   * - eco14
+     - the metal-only stage on release14's final database at 39f796c, net4476 re-driven by two spare buffers
+     - 10
+     - metal-only stage and a whole sign-off run of the metal configuration
+     - +16.00 (sign-off)
+     - 0
+     - +6.86 (sign-off, FF)
+     - 0
+     - 0
+     - cells added 0, moved 0, 4 nets rerouted; SIGNOFF OPEN with 28 passed (drc, lvs, frozen with the supply mesh held), only mutants open; the spare check passes with group 22 taken; see eco14.rst
 
 Records
 -------
@@ -722,9 +742,11 @@ Records
 * ``release13.rst``: the release run of 1.3 on the new floorplan, with the
   ECO's clock sink step after a first pass that failed on two clock pins;
   every check that release12 passed passes.
-* ``release14.rst``: the release run of 1.4 with spare cells; the tree
-  trials for the port registers, and two passes that failed on one
-  spread leaf's clock slew before the ECO split its pins.
-* ``eco14.rst``: the metal-only stage on a stand-in and on release14's
-  base; no cell added or moved, and sign-off's frozen check passes with
-  the supply mesh held.
+* ``release14a.rst``: the first attempt at the release run of 1.4 with
+  spare cells; the tree trials for the port registers, and two passes that
+  failed on one spread leaf's clock slew before the ECO split its pins.
+* ``release14.rst``: the release run of 1.4 in one run, with the ECO's
+  buffer for port registers that routing left early.
+* ``eco14.rst``: the metal-only stage on a stand-in, on release14a's and
+  on release14's base; no cell added or moved, and sign-off's frozen check
+  passes with the supply mesh held.

@@ -3,18 +3,94 @@ Eco14: metal-only stage rehearsal
 
 The metal-only stage (``make metal``, ``flow/lib/eco_metal.tcl``) and its
 sign-off configuration (``signoff/salmon_pal_metal.toml``) are for the next
-change on 1.4's base. The rehearsal re-drove ``net4476`` with two spare
-buffers on release14's final database. A first start at 03:15:35, beside
-release14's sign-off run, was stopped in its detailed route so that
-``signoff run --release`` had the memory that the router held (about
-23 GB). A second start at 03:38 ran through, in 1,274 s. A whole ``signoff
-run`` of the result was not made for lack of time: only the frozen,
-equivalence and structure checks ran. Drc, lvs and sign-off's timing of
-the rehearsal are open.
+change on 1.4's base. The rehearsal re-drives ``net4476`` with two spare
+buffers. It ran on the final database of release14a, the first attempt at
+the release run, and again on release14's. These figures are the
+rehearsal's and not the release's.
 
 Rehearsal on release14
 ----------------------
 
+``make metal`` in release14's clone started at 06:12:51, on release14's
+final database at 39f796c, while the release's sign-off ran, and ended at
+06:37:16. The same change as on release14a:
+
+.. code-block:: text
+
+   metal: net4476 (14 loads, centre 114.4, 78.7 um) re-driven by spare_22_buf0 and spare_22_buf1, group 22 at 13.1 um
+   metal: 4 nets lost their wires: metal_redrive_0 metal_redrive_1 net4476 spare_22_thi
+   metal: detailed route 0 violations, 1364 s
+   extracted FF   setup WNS    224.5 TNS        0.0  hold WNS      3.2 TNS        0.0 ps
+   extracted SS   setup WNS     16.0 TNS        0.0  hold WNS      5.3 TNS        0.0 ps
+
+The flow's own extraction equals release14's finish stage. The route took
+about six minutes longer than it needed, because a guard that kept two
+detailed routers from running at once stopped the stage's views session
+behind its own parent until it was noticed; the result does not depend on
+it. A whole ``signoff run`` of ``signoff/salmon_pal_metal.toml`` with
+``--record`` (06:41:24 to 07:01:47, ``-j 6``, from a clone at 39f796c on
+the same build):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 156 s
+   PASS  frozen       10 of 10 items passed, 253 s
+           pass base_layers: 0 changes
+           pass logic: 0 changes
+           pass ports, pins, pin_order, outline: 0 changes
+           pass layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
+   PASS  lvs          7 of 7 items passed, 338 s
+   PASS  equiv        6 of 6 items passed, 363 s
+   PASS  clocks       13 of 13 items passed, 435 s
+   PASS  routing      6 of 6 items passed, 743 s
+   PASS  drc          3 of 3 items passed, 1089 s
+   OPEN  mutants      1 of 2 items passed, 1191 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+   SIGNOFF OPEN salmon_pal_metal (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================  ==================  ==================
+figure                             rehearsal           release14
+=================================  ==================  ==================
+setup, func SS                     +16.00 ps           +16.00 ps
+hold, func SS and FF               +12.14, +6.86 ps    +12.15, +6.86 ps
+clock slew at TT                   50.7 ps             50.7 ps
+wire length                        467,081 um          467,068 um
+drc violations                     0                   0
+lvs                                0 shorts, 0 of      0 shorts, 0 of
+                                   65,139 nets open    65,138 nets open
+cells added, removed, resized,     0, 0, 0, 0          (start)
+moved
+nets rerouted                      4                   (start)
+=================================  ==================  ==================
+
+Mutants is open under the metal configuration's own pending row, since it
+runs the release's bench and RTL. The rows that ``--record`` wrote under
+``salmon_pal_metal`` in ``runs/signoff.csv`` are the rehearsal's, apart
+from the release's.
+
+The spare check on the changed database first failed group 22's planned
+centre, since the group with its two buffers taken is no longer complete.
+2df091f lets the group whose spares the change took stand for its centre:
+
+.. code-block:: text
+
+   spares: 80 groups (79 complete, 80 planned), 1920 cells, 222.8 um2, 2.50% of the other cells' 8903 um2
+   spares: groups whose spares the change took: 22
+   spares: spread over 63705 cells: worst 22.0 um (_85376_ at 109.5, 77.9), 95th percentile 15.7 um
+   PASS spare cells: groups, area, ties, outputs, scan, vt, keep-outs and spread in build/salmon_pal_metal/6_final.odb
+
+Read without the list of used spares, the same database fails seven
+findings (the two loaded outputs, the freed inputs and dont_touch, and
+group 22's centre), which shows that the list is what lets them pass.
+
+Rehearsal on release14a
+-----------------------
+
+A first start at 03:15:35, beside release14a's sign-off run, was stopped
+in its detailed route so that ``signoff run --release`` had the memory
+that the router held (about 23 GB). A second start at 03:38 ran through,
+in 1,274 s.
 .. code-block:: text
 
    metal: net4476 (14 loads, centre 114.4, 78.7 um) re-driven by spare_22_buf0 and spare_22_buf1, group 22 at 13.1 um
@@ -43,8 +119,31 @@ No cell was added, moved or resized, and only the four nets that the edit
 took off were rerouted. These figures are the rehearsal's, not the
 release's.
 
-``net4476`` is the longest net of release14's final database with four or
-more loads: 175.2 um from ``place4476`` to 14 loads.
+``net4476`` is the longest net of release14a's final database with four
+or more loads: 175.2 um from ``place4476`` to 14 loads.
+
+A whole ``signoff run`` of the metal configuration on the same result
+(04:26 to 04:48 the next morning, ``-j 6``) passed every check but one:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 218 s
+   PASS  lvs          7 of 7 items passed, 294 s
+   PASS  clocks       13 of 13 items passed, 452 s
+   PASS  routing      6 of 6 items passed, 657 s
+   PASS  drc          3 of 3 items passed, 1171 s
+   OPEN  mutants      1 of 2 items passed, 1296 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for salmon_pal_metal: run once with --record, and commit it
+   SIGNOFF FAIL salmon_pal_metal (not signed off): 28 passed; failed: record; open: mutants; not applicable: antenna, rebuilt, levels, faults
+
+Setup was +16.00 ps at SS and hold +7.00 ps at FF, the release14a
+figures, with clock slew 50.7 ps, drc 0 and lvs clean (0 shorts, 0 of
+65,138 nets open). The record check wants a row of the configuration's own
+in ``runs/signoff.csv``, which ``make signoff-metal`` did not write. It now
+runs with ``--record``, so that the metal configuration's figures sit
+under ``salmon_pal_metal``, apart from the release's.
 
 Trial on a stand-in
 -------------------
@@ -103,20 +202,20 @@ stand-in.
 Open
 ----
 
-* The whole ``signoff run`` of the metal configuration on release14's
-  base: only frozen, equivalence and structure ran. Drc, lvs and
-  sign-off's timing are not run.
 * A functional change (resynthesised netlist as ``files.synth``, ``logic``
   out of ``[frozen]``), a scan relink and a ``reg_clk`` register: not
   rehearsed.
+* ``[frozen]``'s ``layers`` names the supply mesh, which sign-off holds
+  unchanged, and not the layers that may change (see the trial on a
+  stand-in above).
 * Hold into a spare flop (``scripts/spare_hold_probe.tcl``, FF, the new
-  wire without parasitics): on release14's final database
-  ``spare_30_flop0`` hangs on one of the ECO's clock sink buffers of
-  ``net7757``, and a path into it from the nearest register of another
-  leaf (``u_act_cost.maxima[9][4]``, 0.9 um away) misses hold by 64.4 ps
-  in func and 65.7 ps in shift direct, and by 38.5 and 38.6 ps through
-  both of the group's hold buffers. On the global route database of the
-  same placement it read +1.0 ps (func) and -0.2 ps (shift) direct, and
-  +27.2 and +27.1 ps through both. A change that takes a spare flop on a
-  late leaf needs a source on the same leaf or more delay than one group
+  wire without parasitics): on release14's final database, as on
+  release14a's, ``spare_30_flop0`` hangs on one of the ECO's clock sink
+  buffers of ``net7757``, and a path into it from the nearest register of
+  another leaf (``u_act_cost.maxima[9][4]``, 0.9 um away) misses hold by
+  64.5 ps in func and 65.8 ps in shift direct, and by 38.6 and 38.7 ps
+  through both of the group's hold buffers. On the global route database
+  of the same placement it read +1.0 ps (func) and -0.2 ps (shift) direct,
+  and +27.2 and +27.1 ps through both. A change that takes a spare flop on
+  a late leaf needs a source on the same leaf or more delay than one group
   holds. This is a weakness of the base.

@@ -10,7 +10,7 @@ indices or the residuals of the cheaper domain. It is one flat level,
 
 ![salmon_pal routed, release14: cells by unit, spare cells in red, macros, the core_clk tree and the engine's field outlined](runs/release14_routed.png)
 
-This is **release 1.4**, commit 69e6ebc, measured by the run release14
+This is **release 1.4**, commit 39f796c, measured by the run release14
 (`runs/release14.rst`). It is derivative 1.1's design, a drop-in
 replacement for release 1.0 with the same function, ports, slot of 1,536
 cycles and latency of 1,264 cycles, and one palette engine for the three
@@ -27,34 +27,38 @@ cells and 2.5% of the routed cell area, so that every cell lies within
 the plan, `scripts/check_spares.tcl` checks it in CI and on the final
 database, and `make metal` with `signoff/salmon_pal_metal.toml` is the
 stage for a metal-only change on this base. The tree stage joins the spare
-flops to their nearest leaves after the tree is built, and the ECO splits a
-leaf's slow clock pins into small groups with a buffer each.
+flops to their nearest leaves after the tree is built. The ECO splits a
+leaf's slow clock pins into small groups with a buffer each, and gives
+port registers that routing left early a clock buffer of their own.
 
 The block is **not signed off**. Release14 is `make signoff` from a fresh
-clone, but not in one uninterrupted run: its first two passes failed
-sign-off on the clock slew of 32 pins on one leaf (126.3 and 140.7 ps
-against 60 ps), and the third, at 69e6ebc from the ECO rounds on, gave
-SIGNOFF OPEN with 27 checks passed and mutants the only open one. `signoff
-run --release` on the same build gave SIGNOFF FAIL with 28 checks passed,
-the lock and the record among them, and mutants the only failed one. The metal-only
-stage was rehearsed on release14's base with no cell added or moved and
-four nets rerouted, but only sign-off's frozen, equivalence and structure
-checks ran on it (`runs/eco14.rst`).
+clone in one uninterrupted run of 1 hour 54 minutes, and gave SIGNOFF
+OPEN with 27 checks passed and mutants the only open one. `signoff run
+--release` on the same build gave SIGNOFF FAIL with 28 checks passed, the
+lock and the record among them, and mutants the only failed one. The
+metal-only stage was rehearsed on release14's base: two spare buffers
+re-drove a 175 um net, no cell was added or moved, four nets were
+rerouted, and the metal configuration's whole sign-off run gave SIGNOFF
+OPEN with 28 checks passed, drc and lvs among them, and mutants the only
+open one (`runs/eco14.rst`). Release14a (`runs/release14a.rst`), the
+first attempt, took three passes at three commits and left two port
+registers 34.4 ps early.
 
 What is closed, from release14: timing in both modes at SS, TT and FF
-(setup +16.00 ps in func at SS, hold +7.00 ps at FF), clock slew (50.7 ps
-against 60 ps), signal slew (280.9 ps against 320 ps), port skew (34.4 ps
-against 50 ps), drc, lvs, routing, equivalence with the 160 spare flops
-in, gate-level simulation, crossings, structure, IR drop (1.46%), power
-(58.0 mW), the size check, the outline goal, coverage (99.76% of lines,
-99.23% of branches), and the own checks that release13 passed but the
-port registers: scan shift and balance (the spare flops on no chain), SLVT
-share, pre-route slack correlation, the reset X check, core resets inside
-the read-back passes, the memory plan, the spare check on the placed and
-final databases, and the hand-off views' read-back. The floorplan check
-passes in CI with the engine field at 90% or more.
+(setup +16.00 ps in func at SS, hold +6.86 ps at FF), clock slew (50.7 ps
+against 60 ps), signal slew (280.8 ps against 320 ps), port skew (25.8 ps
+in func against 50 ps), drc, lvs, routing, equivalence with the 160 spare
+flops in, gate-level simulation, crossings, structure, IR drop (1.46%),
+power (58.0 mW), the size check, the outline goal, coverage (99.76% of
+lines, 99.23% of branches), and 11 of the 12 own checks: scan shift and
+balance (the spare flops on no chain), SLVT share, pre-route slack
+correlation, the reset X check, core resets inside the read-back passes,
+the memory plan, the port registers (within 25.8 ps at SS, TT and FF), the
+spare check on the placed and final databases, and the hand-off views'
+read-back. The floorplan check passes in CI with the engine field at 90%
+or more.
 
-What is open, the first three in `signoff/pending` with their figures and causes:
+What is open, the first two in `signoff/pending` with their figures and causes:
 
 - mutants, 23 of 30 caught against 26 needed, with 18 of 20 in control, on
   the derivative's draw, unchanged since 1.1. The memory plan check
@@ -62,18 +66,13 @@ What is open, the first three in `signoff/pending` with their figures and causes
   sign-off's bench may not do, so it runs as an own check and does not
   count. The other three change no output and no access that the
   specification fixes.
-- the net capacitance correlation, 57.3% of 4,694 long nets within 10% of
+- the net capacitance correlation, 57.3% of 4,695 long nets within 10% of
   extracted against 90% (release 1.3: 57.7%), after three estimates on
   release 1.0 (`runs/netcap3.rst`).
-- the port registers: two lie 34.4 ps early at SS against the
-  specification's 30 ps (worst `u_index_high.rdata[2]`), and
-  the tree stage leaves the west input registers up to 34.7 ps late at FF
-  (design review row S14). Release 1.3 kept them within 26.4 ps.
-- release14 is three passes at three commits, not the one uninterrupted
-  run that was planned, and the `make metal` rehearsal had no drc, lvs or
-  sign-off timing run (`runs/eco14.rst`).
 - a path into a spare flop on a late leaf can miss hold by more than a
-  group's two hold buffers make up (-38.5 ps through both, `runs/eco14.rst`).
+  group's two hold buffers make up: `spare_30_flop0`, behind one of the
+  ECO's clock sink buffers, from the nearest register of another leaf,
+  -64.5 ps direct and -38.6 ps through both (`runs/eco14.rst`).
 - `COLUMNS` widths 13, 15 and 16, which the requirements accept, stop at
   elaboration, because one palette engine misses the predictor chain's
   schedule there (design review row E1).
@@ -89,22 +88,22 @@ figures.
 | core_clk at SS, placed, ideal clock | WNS within 5% of the period (-50 ps) before routing | no negative slack (worst +2.9 ps) with the flow's 50 ps placement margin added to the 30 ps uncertainty; release12's floorplan -23.1 ps | release13 placement, slack correlation check |
 | core_clk after the clock tree, placement estimate | 0 ps | setup +5.0 ps at SS with the 15 ps tree margin; hold +13.1 ps at SS, +5.6 ps at FF | release14 tree stage |
 | global routing | no overflow | 0 overflow; setup +6.8 ps at SS with the 10 ps margin, hold -19.1 ps, on the GCell-priced estimate | release14 global route |
-| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +16.00 ps at SS (func); hold +7.00 ps at FF; clock slew 50.7 ps (limit 60 ps at TT), signal slew 280.9 ps (limit 320 ps) | release14 sign-off run (third pass) |
-| port registers against the mean clock arrival | within 30 ps | two core_clk registers 34.4 ps early at SS (missed); sign-off's port skew 34.4 ps at SS (its limit 50 ps) | release14, `scripts/port_registers.tcl` and sign-off run |
+| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +16.00 ps at SS (func); hold +6.86 ps at FF; clock slew 50.7 ps (limit 60 ps at TT), signal slew 280.8 ps (limit 320 ps) | release14 sign-off run |
+| port registers against the mean clock arrival | within 30 ps | 373 core_clk and 79 reg_clk port registers within 25.8 ps at SS, TT and FF (worst `u_west.pix_q[167]`, late at FF); sign-off's port skew 25.8 ps in func (its limit 50 ps) | release14, `scripts/port_registers.tcl` and sign-off run |
 | first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release13 sign-off run, bench |
 | throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release13 sign-off run, workload |
 | predictor chain | chain end by slot cycle 1,255, so that `pal_decide` has the 32x32 rate by 1,251 | 1,033 at the latest legal arrival, 1,237 at the worst palette CU, at `COLUMNS` 8 | `scripts/chain_timing.sh` at 1685ded |
 | compare columns | planned 12, accepted 8 to 16 | built at 8; 8 to 12 and 14 supported, 13, 15 and 16 stop at elaboration (missed) | elaboration of the RTL at b30fc37 by `read_slang` with `COLUMNS` 7, 8 and 12 to 17 |
 | scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 544 to 545 flops (0.2%), 160 spare flops on no chain, a shift simulation of 801 cycles on the final netlist | release14, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
 | outline and starting utilization | 2:1, 52%, die below release 1.0's 41,888 um2 | 258.12 x 129.06 um die (33,313 um2), 52.0% | release13 floorplan and sign-off goals |
-| SLVT share | at most 28% of cells | 0 of 65,624 cells | release14, `scripts/slvt_share.tcl` |
+| SLVT share | at most 28% of cells | 0 of 65,625 cells | release14, `scripts/slvt_share.tcl` |
 | no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 83 control items in each state check, 0 unknown | release13, `scripts/reset_x_check.sh` |
 | core reset inside the read-back passes | the first CU after it as after any reset | 10 cuts in cycles 387 to 908 and in short CUs, 0 mismatches | release13, `scripts/reset_in_pass.sh` |
 | memory traffic | every macro access as the pass plan and the Memories section state | 8 of 8 bench runs on the RTL, 145 CUs, 551,556 macro accesses and 212,936 wrapper reads, 0 misses | release13, `scripts/memory_plan_check.sh` |
-| cells | about 50,000 in the requirements' estimate | 54,132 after synthesis at `COLUMNS` 8 (60,733 at 12; sign-off's own count is 54,121), 65,624 after routing, 1,920 of them spares | release14 synthesis and sign-off run |
+| cells | about 50,000 in the requirements' estimate | 54,132 after synthesis at `COLUMNS` 8 (60,733 at 12; sign-off's own count is 54,121), 65,625 after routing, 1,920 of them spares | release14 synthesis and sign-off run |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
 | static IR drop | 3% per rail | worst rail 1.46% (SRAM power as stated in the limits, so an estimate) | release14 sign-off run |
-| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 57.3% of 4,694 nets on the GCell-priced global route estimate, worst layer M6 38.8% of 1,321; release13 read 57.7%, release1 60.5% | release14, `scripts/net_cap_correlation.tcl`; missed |
+| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 57.3% of 4,695 nets on the GCell-priced global route estimate, worst layer M6 38.8% of 1,321; release13 read 57.7%, release1 60.5% | release14, `scripts/net_cap_correlation.tcl`; missed |
 | pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement +2.9 and +61.0 ps, tree +2.7 and +55.2 ps, global route +7.7 and +71.4 ps, against routed +22.9 and +79.1 ps | release13, `scripts/slack_correlation.tcl` |
 | hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release13, `scripts/handoff_readback.tcl` |
 | mutants | 26 of 30, 14 of 20 in control | 23 of 30 (missed) and 18 of 20 | release13 sign-off run; listed in `signoff/pending` |
@@ -128,8 +127,15 @@ Known weaknesses, none of which fails a check:
 - Spare flops join the leaf nearest to them after the tree is built. Some
   of those nets also drive buffers, and the global route stage then moved
   spare flops and registers onto one leaf spread over 67 by 92 um, which
-  the ECO splits with eight buffers (release14). Joining them to pure
-  leaves only was not tried.
+  the ECO splits with eight buffers (release14a and release14). Joining
+  them to pure leaves only was not tried.
+- The tree stage's own port register report still reads the west input
+  registers up to +34.7 ps late at FF on its estimate of the clock wires.
+  Routed and extracted they are within +25.8 ps, and the ECO mends only
+  early port registers, so a late one after routing would stay late.
+- The core_clk insertion delay at SS spreads from 228.9 to 368.2 ps around
+  its mean of 277.0 ps on the hand-off read-back (release14). Which
+  registers make the late end was not traced.
 - The metal-only configuration's `layers` names the supply mesh, which
   sign-off holds unchanged, and leaves the signal layers free.
 - The tree stage adds 789 shift hold buffers (release 1.3: 675, release
@@ -193,9 +199,8 @@ Each stage saves its database and runs again only when the content of its
 inputs changes. Each flow stage also runs at a thread count fixed in the
 Makefile (`PLACE_THREADS`, `CTS_THREADS` and so on), because placement,
 the tree, routing and the repairs repeat exactly only at one count. A clean
-`make signoff` took 1 hour 56 minutes on 15 cores (release12), and release13's
-stages add up to about 1 hour 50 minutes; a stage's
-time is in its run record. The flow itself is described in the flow plan,
+`make signoff` took 1 hour 54 minutes on 15 cores (release14), the flow
+to the GDS 1 hour 30 minutes of it; a stage's time is in its run record. The flow itself is described in the flow plan,
 the views and how a top uses them in the integration notes, and the
 estimates against extraction in the correlation report, all in `doc/`.
 
