@@ -35,7 +35,7 @@ placement           23:45:08   7.5      80 spare groups, WNS 0.0 ps margined, 38
 clock tree          23:54:15   9.1      port registers -23.1 to +28.2 ps SS, -15.1 to +34.7 FF
 global route        23:58:28   4.2      0 overflow, setup +6.8 ps, hold -19.1 ps
 detailed route      00:24:12   25.7     0 violations, 467,516 um
-ECO, finish, 1st    about 01:05         sign-off FAIL on clock slew (126.3 ps)
+ECO, finish, 1st    01:05                sign-off FAIL on clock slew (126.3 ps), end time approximate
 ECO, finish, 2nd    02:25:55   32.5     sign-off FAIL on clock slew (140.7 ps)
 ECO rounds, 3rd     03:11:37   30.7     see below
 finish              03:13:25   1.8      65,624 cells, final database
