@@ -1728,6 +1728,15 @@ How a spare waits
 * A freed input leaves its tie in metal: its branch of the tie net is cut,
   the tie net is rerouted to the pins that keep it, and the input joins
   its new net. The other spares of the group keep their ties.
+* A spare flop is clocked by the leaf nearest to it, which can be a late
+  one. On release14 ``spare_30_flop0`` hangs behind one of the ECO's clock
+  sink buffers, and a new path into it from the nearest register of
+  another leaf misses hold at FF by 64.5 ps, or by 38.6 ps through both of
+  the group's ``BUFx2``. A change that takes a flop therefore reads its
+  hold first (``scripts/spare_hold_probe.tcl`` with the group's number), and
+  where it misses takes a flop whose leaf is not behind an ECO clock
+  buffer, feeds it from a register on the same leaf, or adds the hold
+  buffers of a neighbouring group.
 
 When the spares go in
 ~~~~~~~~~~~~~~~~~~~~~

@@ -134,8 +134,11 @@ Known weaknesses, none of which fails a check:
   Routed and extracted they are within +25.8 ps, and the ECO mends only
   early port registers, so a late one after routing would stay late.
 - The core_clk insertion delay at SS spreads from 228.9 to 368.2 ps around
-  its mean of 277.0 ps on the hand-off read-back (release14). Which
-  registers make the late end was not traced.
+  its mean of 277.0 ps on the hand-off read-back (release14). The late end
+  is the residual macros' read registers and the spare flops behind the
+  ECO's clock sink buffers on `net7757`, the leaf that the global route
+  stage spread over 67 by 92 um. Their paths meet setup and hold, but the
+  tree there is about 90 ps later than the mean.
 - The metal-only configuration's `layers` names the supply mesh, which
   sign-off holds unchanged, and leaves the signal layers free.
 - The tree stage adds 789 shift hold buffers (release 1.3: 675, release
