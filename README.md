@@ -90,8 +90,8 @@ figures.
 | global routing | no overflow | 0 overflow; setup +6.8 ps at SS with the 10 ps margin, hold -19.1 ps, on the GCell-priced estimate | release14 global route |
 | core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +16.00 ps at SS (func); hold +6.86 ps at FF; clock slew 50.7 ps (limit 60 ps at TT), signal slew 280.8 ps (limit 320 ps) | release14 sign-off run |
 | port registers against the mean clock arrival | within 30 ps | 373 core_clk and 79 reg_clk port registers within 25.8 ps at SS, TT and FF (worst `u_west.pix_q[167]`, late at FF); sign-off's port skew 25.8 ps in func (its limit 50 ps) | release14, `scripts/port_registers.tcl` and sign-off run |
-| first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release13 sign-off run, bench |
-| throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release13 sign-off run, workload |
+| first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release14 sign-off run, bench |
+| throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release14 sign-off run, workload |
 | predictor chain | chain end by slot cycle 1,255, so that `pal_decide` has the 32x32 rate by 1,251 | 1,033 at the latest legal arrival, 1,237 at the worst palette CU, at `COLUMNS` 8 | `scripts/chain_timing.sh` at 1685ded |
 | compare columns | planned 12, accepted 8 to 16 | built at 8; 8 to 12 and 14 supported, 13, 15 and 16 stop at elaboration (missed) | elaboration of the RTL at b30fc37 by `read_slang` with `COLUMNS` 7, 8 and 12 to 17 |
 | scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 544 to 545 flops (0.2%), 160 spare flops on no chain, a shift simulation of 801 cycles on the final netlist | release14, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
@@ -105,9 +105,9 @@ figures.
 | static IR drop | 3% per rail | worst rail 1.46% (SRAM power as stated in the limits, so an estimate) | release14 sign-off run |
 | net capacitance correlation | within 10% for 90% of routed nets over 30 um | 57.3% of 4,695 nets on the GCell-priced global route estimate, worst layer M6 38.8% of 1,321; release13 read 57.7%, release1 60.5% | release14, `scripts/net_cap_correlation.tcl`; missed |
 | pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement +2.9 and +61.0 ps, tree +2.7 and +55.2 ps, global route +7.7 and +71.4 ps, against routed +22.9 and +79.1 ps | release13, `scripts/slack_correlation.tcl` |
-| hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release13, `scripts/handoff_readback.tcl` |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30 (missed) and 18 of 20 | release13 sign-off run; listed in `signoff/pending` |
-| coverage | 90% of lines and branches | 99.76% of lines, 99.23% of branches | release13 sign-off run, and in CI |
+| hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release14, `scripts/handoff_readback.tcl` |
+| mutants | 26 of 30, 14 of 20 in control | 23 of 30 (missed) and 18 of 20 | release14 sign-off run; listed in `signoff/pending` |
+| coverage | 90% of lines and branches | 99.76% of lines, 99.23% of branches | release14 sign-off run, and in CI |
 
 `COLUMNS` is 8, the smallest compare width the requirements accept and
 the one nearest their estimate of about 50,000 cells: synthesis gives
@@ -144,8 +144,9 @@ Known weaknesses, none of which fails a check:
 - The tree stage adds 789 shift hold buffers (release 1.3: 675, release
   1.2: 371) and 7,466 functional ones (release 1.3: 6,943).
 - The floorplan stage takes about 8 minutes against release 1.2's 3, and
-  CI's `make test` 16.6 minutes (996 s on a clean clone of bf11643, with
-  the spare check and its fault test) against about 10.
+  CI's `make test` 15.3 minutes (919 s on a clean clone of a7e1fc4 with an
+  empty HOME, the spare check and its fault test taking about 40 s of it)
+  against about 10 at release 1.2.
 - The predictor's branch for a fourth free image slot cannot be reached,
   since at most two slots are in use when a node starts. It stays in the
   RTL as dead code.
