@@ -39,6 +39,13 @@ def one_place(value):
     return f'{Decimal(repr(value)).quantize(Decimal("0.1"), rounding=ROUND_HALF_UP)}'
 
 
+# Each port group with the two figures that the read-back gives for it
+def group_kinds():
+    for group in INPUT_GROUPS + OUTPUT_GROUPS:
+        for kind in (['setup', 'hold'] if group in INPUT_GROUPS else ['late', 'early']):
+            yield group, kind
+
+
 # READ-BACK
 def readback(block, lines):
     path = block / 'handoff' / 'readback.rpt'
@@ -49,17 +56,15 @@ def readback(block, lines):
 
     misses = re.findall(r'^miss: (.*)$', text, re.M)
     differences = {}
-    for group in INPUT_GROUPS + OUTPUT_GROUPS:
-        kinds = ['setup', 'hold'] if group in INPUT_GROUPS else ['late', 'early']
-        for kind in kinds:
-            match = need(rf'^{group}\s+{kind}\s+(\d+)\s+([+-]\d+\.\d)\s+(\S+)\s+([+-]\d+\.\d)\s+(\S+)(\s+\(known\))?\s*$',
-                         text, path, f'difference {group} {kind}')
-            differences[group, kind] = {
-                'ports': int(match.group(1)),
-                'SS': (float(match.group(2)), match.group(3)),
-                'FF': (float(match.group(4)), match.group(5)),
-                'known': bool(match.group(6)),
-            }
+    for group, kind in group_kinds():
+        match = need(rf'^{group}\s+{kind}\s+(\d+)\s+([+-]\d+\.\d)\s+(\S+)\s+([+-]\d+\.\d)\s+(\S+)(\s+\(known\))?\s*$',
+                     text, path, f'difference {group} {kind}')
+        differences[group, kind] = {
+            'ports': int(match.group(1)),
+            'SS': (float(match.group(2)), match.group(3)),
+            'FF': (float(match.group(4)), match.group(5)),
+            'known': bool(match.group(6)),
+        }
 
     compared = sum(row['ports'] for row in differences.values() if not row['known']) * len(CORNERS)
     worst = max(abs(row[corner][0]) for row in differences.values() if not row['known'] for corner in CORNERS)
@@ -82,13 +87,11 @@ def readback(block, lines):
 
     # Derates
     shifts = {}
-    for group in INPUT_GROUPS + OUTPUT_GROUPS:
-        kinds = ['setup', 'hold'] if group in INPUT_GROUPS else ['late', 'early']
-        for kind in kinds:
-            match = need(rf'^{group}\s+{kind}\s+SS\s+([+-]\d+\.\d)\s+FF\s+([+-]\d+\.\d)\s*$',
-                         text, path, f'derate shift {group} {kind}')
-            shifts[group, kind] = {'SS': float(match.group(1)), 'FF': float(match.group(2))}
-            lines.append(f'derate shift {group} {kind}: SS {match.group(1)}, FF {match.group(2)} ps')
+    for group, kind in group_kinds():
+        match = need(rf'^{group}\s+{kind}\s+SS\s+([+-]\d+\.\d)\s+FF\s+([+-]\d+\.\d)\s*$',
+                     text, path, f'derate shift {group} {kind}')
+        shifts[group, kind] = {'SS': float(match.group(1)), 'FF': float(match.group(2))}
+        lines.append(f'derate shift {group} {kind}: SS {match.group(1)}, FF {match.group(2)} ps')
     for corner in CORNERS:
         inputs = max(abs(shift[corner]) for (group, kind), shift in shifts.items() if group in INPUT_GROUPS)
         outputs = max(abs(shift[corner]) for (group, kind), shift in shifts.items() if group in OUTPUT_GROUPS)
