@@ -1732,11 +1732,13 @@ How a spare waits
   one. On release14 ``spare_30_flop0`` hangs behind one of the ECO's clock
   sink buffers, and a new path into it from the nearest register of
   another leaf misses hold at FF by 64.5 ps, or by 38.6 ps through both of
-  the group's ``BUFx2``. A change that takes a flop therefore reads its
-  hold first (``scripts/spare_hold_probe.tcl`` with the group's number), and
-  where it misses takes a flop whose leaf is not behind an ECO clock
-  buffer, feeds it from a register on the same leaf, or adds the hold
-  buffers of a neighbouring group.
+  the group's ``BUFx2``. Probed so for every group, 63 of the 80 first
+  flops meet hold through both buffers, and seven of the 17 that miss sit
+  behind the ECO's clock sink buffers. A change that takes a flop
+  therefore reads its hold first (``scripts/spare_hold_probe.tcl`` with the
+  group's number), and where it misses takes a flop whose leaf is not
+  behind an ECO clock buffer, feeds it from a register on the same leaf,
+  or adds the hold buffers of a neighbouring group.
 
 When the spares go in
 ~~~~~~~~~~~~~~~~~~~~~

@@ -199,6 +199,35 @@ mesh (V7, M8, V8 and M9), which no metal-only change may touch, and leaves
 the signal layers free. Drc, lvs and the timing checks were not run on the
 stand-in.
 
+Hold into spare flops, every group
+----------------------------------
+
+``scripts/spare_hold_probe.tcl`` ran for the first flop of every group
+(``GROUP`` 0 to 79, ``MODE=func``) on release14's final database, six at
+a time on two threads each, from 07:26:41 to 07:35:49. Each run wires the
+flop's D to the nearest design register clocked from another leaf, with
+no parasitics on the new wire, and reads FF hold direct and through one
+and both of the group's ``BUFx2``. All 80 runs ended with status 0.
+
+===========================================  =======  ===================
+flop0 of a group, FF hold                    groups   worst
+===========================================  =======  ===================
+meets hold direct                            32
+meets hold through both ``BUFx2``            63
+misses through both, behind an ECO clock     7        -45.1 ps (group 40)
+sink buffer of ``net7757``
+misses through both, on a tree leaf          10       -17.5 ps (group 58)
+===========================================  =======  ===================
+
+The seven groups behind the clock sink buffers are 30, 35, 39, 40, 44, 75
+and 76 (-4.5 to -45.1 ps); groups 48 and 60 sit behind such buffers too and
+pass (+12.5 and +5.0 ps). The ten on leaves are 14, 15, 20, 57, 58, 62,
+64, 66, 73 and 78 (-0.7 to -17.5 ps). The median is -4.6 ps direct and
++22.4 ps through both buffers. The source is the nearest register of
+another leaf, the hardest case the probe knows; a source on the flop's own
+leaf, or one further up the tree's arrival, fares better. The probe was
+run for flop0 alone and in func mode alone.
+
 Open
 ----
 
@@ -216,6 +245,7 @@ Open
   64.5 ps in func and 65.8 ps in shift direct, and by 38.6 and 38.7 ps
   through both of the group's hold buffers. On the global route database
   of the same placement it read +1.0 ps (func) and -0.2 ps (shift) direct,
-  and +27.2 and +27.1 ps through both. A change that takes a spare flop on
-  a late leaf needs a source on the same leaf or more delay than one group
-  holds. This is a weakness of the base.
+  and +27.2 and +27.1 ps through both. Over all 80 groups, 17 first flops
+  miss hold through both buffers from such a source (see above). A change
+  that takes one of them needs a source on the same leaf or more delay
+  than one group holds. This is a weakness of the base.

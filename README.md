@@ -70,9 +70,10 @@ What is open, the first two in `signoff/pending` with their figures and causes:
   extracted against 90% (release 1.3: 57.7%), after three estimates on
   release 1.0 (`runs/netcap3.rst`).
 - a path into a spare flop on a late leaf can miss hold by more than a
-  group's two hold buffers make up: `spare_30_flop0`, behind one of the
-  ECO's clock sink buffers, from the nearest register of another leaf,
-  -64.5 ps direct and -38.6 ps through both (`runs/eco14.rst`).
+  group's two hold buffers make up. From the nearest register of another
+  leaf, 17 of the 80 groups' first flops miss through both buffers, the
+  worst -45.1 ps behind one of the ECO's clock sink buffers; 63 meet it
+  (`runs/eco14.rst`).
 - `COLUMNS` widths 13, 15 and 16, which the requirements accept, stop at
   elaboration, because one palette engine misses the predictor chain's
   schedule there (design review row E1).
