@@ -199,8 +199,8 @@ Not done
   would stay late.
 * Hold into a spare flop on a late leaf: ``scripts/spare_hold_probe.tcl``
   on this build's final database gives -64.5 ps direct and -38.6 ps
-  through both of the group's hold buffers for ``spare_30_flop0``
-  (runs/eco14.rst).
+  through both of the group's hold buffers for ``spare_30_flop0``, and 17
+  of the 80 groups' first flops miss through both (runs/eco14.rst).
 * The spare flops stay joined to the leaf nearest to them, some on nets
   that also drive buffers. Joining them to pure leaves only was not tried.
 * The floorplan check ran in CI on CI's own global placement, not on this
