@@ -401,7 +401,7 @@ fault, which the review had not named.
    * - S14
      - Built with the spare flops as sinks, the tree clocked the west input port registers up to 81 ps after core_clk's mean at SS before the port register rounds, and up to +49.2 ps at SS and +49.5 ps at FF after them, against the specification's 30 ps.
      - serious
-     - The spare flops leave the clock net while the tree is built and join their nearest leaf after it. The tree stage then ends at -23.1 to +28.2 ps at SS, and at -15.1 to +34.7 ps at FF on its own estimate of the clock wires. Feeding the late leaves again from higher up the tree overshot to -51.0 ps at SS, a third ancestor level changed nothing, and keeping groups out of the west pin channel changed nothing either (runs in release14a's record). Routed and extracted, the west registers are at most +25.8 ps at FF. Routing instead left two SRAM read registers at scan chain ends 34.4 ps early at SS on release14a, and the ECO now gives port registers more than 25 ps early a clock buffer of their own (39f796c).
+     - The spare flops leave the clock net while the tree is built and join their nearest leaf after it. The tree stage then ends at -23.1 to +28.2 ps at SS, and at -15.1 to +34.7 ps at FF on its own estimate of the clock wires. Feeding the late leaves again from higher up the tree overshot to -51.0 ps at SS, a third ancestor level changed nothing, and keeping groups out of the west pin channel changed nothing either (runs in release14a's record). Routed and extracted, the west registers are at most +25.8 ps at FF. On release14a two SRAM read registers at scan chain ends instead came 34.4 ps early at SS once routed, after the global route stage's clock sink repair had given their leaf a stronger buffer, and the ECO now gives port registers more than 25 ps early a clock buffer of their own (39f796c).
      - ``scripts/port_registers.tcl`` on release14's final database, at SS, TT and FF; the tree stage's port register report.
    * - S15
      - Spare flops joined to the leaf nearest to them can land on a net that also drives buffers, and the global route stage moves such registers to a leaf. On release14a one leaf collected 20 registers and 12 spare flops over 67 by 92 um at the east edge. The ECO's one clock buffer for them left 126 ps of clock slew at sign-off (a ``BUFx4``, stacked twice) and then 141 ps (a ``BUFx12f``), against 60 ps.

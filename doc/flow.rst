@@ -311,9 +311,10 @@ chosen from the clock arrivals when it is read.
   or FF on the extraction get a ``BUFx4`` of their own at their centre, on
   their leaf net, shared by the early ones of a leaf. The tree stage
   balances the port registers on its estimate of the clock wires, and on
-  release14a two SRAM read registers at scan chain ends,
-  left within 20 ps by the tree stage, read 34 ps early at SS once routed,
-  against the specification's 30 ps. The buffer delays only them, and the
+  release14a two SRAM read registers at scan chain ends, left within
+  20 ps by the tree stage, read 34 ps early at SS once routed, against the
+  specification's 30 ps, after the global route stage's clock sink repair
+  had given their leaf a stronger buffer. The buffer delays only them, and the
   rest of their leaf keeps its clock.
 * Setup follows, with 3 ps when the WNS is under 3 ps (at most 3,000
   moves), and hold to 7 ps for a goal of 5 ps.

@@ -1736,9 +1736,9 @@ How a spare waits
   flops meet hold through both buffers, and seven of the 17 that miss sit
   behind the ECO's clock sink buffers. A change that takes a flop
   therefore reads its hold first (``scripts/spare_hold_probe.tcl`` with the
-  group's number), and where it misses takes a flop whose leaf is not
-  behind an ECO clock buffer, feeds it from a register on the same leaf,
-  or adds the hold buffers of a neighbouring group.
+  group's number), and where it misses takes a flop whose probe meets
+  hold, feeds it from a register on the same leaf, or adds the hold
+  buffers of a neighbouring group.
 
 When the spares go in
 ~~~~~~~~~~~~~~~~~~~~~

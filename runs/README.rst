@@ -623,7 +623,7 @@ A record of each run that decided something follows the table.
      - 63,093 cells, 33,313 um2 die, engine field 95.8%; first pass SIGNOFF FAIL on clock slew (2 pins at 61.2 ps), then the ECO's clock sink step; SIGNOFF OPEN with 26 passed, only mutants open (23 of 30); ``--release`` SIGNOFF FAIL on mutants alone, 28 passed with the lock; own checks 9 of 10 (net capacitance 57.7%); 2 h 43 min; see release13.rst
    * - tree14 t1 to t5
      - the tree stage on 1.4's placement with spares; t1 in the run at 0c13b46, t2 to t5 in the working build
-     - 6
+     - 8
      - clock tree
      - +5.0 (t4)
      - 0
@@ -633,7 +633,7 @@ A record of each run that decided something follows the table.
      - port registers -24.8 to +49.2 ps at SS (t1, spare flops as sinks), -23.9 to +27.5 and +34.5 at FF (t2, kept), -51.0 (t3), -23.1 to +28.2 and +34.7 at FF (t4, kept), t4 again (t5); see release14a.rst
    * - eco14-standin
      - the metal-only stage on t1's routed database, net4476 re-driven by two spare buffers
-     - 4
+     - 8
      - metal-only stage, frozen, equivalence and structure
      - +17.2
      - 0
@@ -653,7 +653,7 @@ A record of each run that decided something follows the table.
      - 65,624 cells (1,920 spares), 33,313 um2 die; passes 1 and 2 SIGNOFF FAIL on clock slew (126.3 and 140.7 ps); pass 3 SIGNOFF OPEN with 27 passed, only mutants open; ``--release`` SIGNOFF FAIL on mutants alone, 28 passed; own checks 10 of 12 (net capacitance 57.3%, port registers 34.4 ps); see release14a.rst
    * - eco14a
      - the metal-only stage on release14a's final database at 69e6ebc, net4476 re-driven by two spare buffers
-     - 10
+     - 8
      - metal-only stage and a whole sign-off run of the metal configuration
      - +16.00 (sign-off)
      - 0
@@ -673,7 +673,7 @@ A record of each run that decided something follows the table.
      - 65,625 cells (1,920 spares), 33,313 um2 die; the ECO buffered two early port registers; SIGNOFF OPEN with 27 passed, only mutants open; ``--release`` SIGNOFF FAIL on mutants alone, 28 passed with the lock and the record; own checks 11 of 12 (net capacitance 57.3%); 1 h 54 min; see release14.rst
    * - eco14
      - the metal-only stage on release14's final database at 39f796c, net4476 re-driven by two spare buffers
-     - 10
+     - 8
      - metal-only stage and a whole sign-off run of the metal configuration
      - +16.00 (sign-off)
      - 0

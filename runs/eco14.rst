@@ -23,22 +23,24 @@ final database at 39f796c, while the release's sign-off ran, and ended at
    extracted FF   setup WNS    224.5 TNS        0.0  hold WNS      3.2 TNS        0.0 ps
    extracted SS   setup WNS     16.0 TNS        0.0  hold WNS      5.3 TNS        0.0 ps
 
-The flow's own extraction equals release14's finish stage. The route took
-about six minutes longer than it needed, because a guard that kept two
-detailed routers from running at once stopped the stage's views session
-behind its own parent until it was noticed; the result does not depend on
-it. A whole ``signoff run`` of ``signoff/salmon_pal_metal.toml`` with
+The flow's own extraction equals release14's finish stage. The stage's
+wall time (1,462 s, of which the detailed route 1,364 s) is longer than on
+release14a because it ran beside the release's sign-off and own checks,
+and its views session stood stopped for some minutes by a script outside
+the project that kept two detailed routers from running at once. The
+result does not depend on either.
+
+A whole ``signoff run`` of ``signoff/salmon_pal_metal.toml`` with
 ``--record`` (06:41:24 to 07:01:47, ``-j 6``, from a clone at 39f796c on
-the same build):
+the same build). Console lines, with the frozen items and figures taken
+from the run's report and condensed:
 
 .. code-block:: text
 
    PASS  slack        45 of 45 items passed, 156 s
    PASS  frozen       10 of 10 items passed, 253 s
-           pass base_layers: 0 changes
-           pass logic: 0 changes
-           pass ports, pins, pin_order, outline: 0 changes
-           pass layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
+           (report) base_layers, logic, ports, pins, pin_order, outline: 0 changes each
+           (report) layer/V7, layer/M8, layer/V8, layer/M9: 0 changes each
    PASS  lvs          7 of 7 items passed, 338 s
    PASS  equiv        6 of 6 items passed, 363 s
    PASS  clocks       13 of 13 items passed, 435 s
@@ -46,7 +48,7 @@ the same build):
    PASS  drc          3 of 3 items passed, 1089 s
    OPEN  mutants      1 of 2 items passed, 1191 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
-   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+   (report) cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
    SIGNOFF OPEN salmon_pal_metal (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
 
 =================================  ==================  ==================
@@ -57,10 +59,10 @@ hold, func SS and FF               +12.14, +6.86 ps    +12.15, +6.86 ps
 clock slew at TT                   50.7 ps             50.7 ps
 wire length                        467,081 um          467,068 um
 drc violations                     0                   0
-lvs                                0 shorts, 0 of      0 shorts, 0 of
-                                   65,139 nets open    65,138 nets open
-cells added, removed, resized,     0, 0, 0, 0          (start)
-moved
+lvs, nets open                     0 of 65,139         0 of 65,137
+lvs, shorts                        0                   0
+cells added, removed, resized      0, 0, 0             (start)
+cells moved                        0                   (start)
 nets rerouted                      4                   (start)
 =================================  ==================  ==================
 
@@ -69,9 +71,18 @@ runs the release's bench and RTL. The rows that ``--record`` wrote under
 ``salmon_pal_metal`` in ``runs/signoff.csv`` are the rehearsal's, apart
 from the release's.
 
-The spare check on the changed database first failed group 22's planned
-centre, since the group with its two buffers taken is no longer complete.
-2df091f lets the group whose spares the change took stand for its centre:
+The spare check on the changed database, run after the sign-off as
+``make signoff-metal`` runs it, first failed group 22's planned centre,
+since the group with its two buffers taken is no longer complete:
+
+.. code-block:: text
+
+   SPARES FAIL groups: no complete group within 5 um of the planned centre (106.0, 74.0)
+   FAIL spare cells: 1 findings in build/salmon_pal_metal/6_final.odb
+
+2df091f lets the group whose spares the change took stand for its centre.
+The check at 2df091f, run again on the same database with the list of
+used spares:
 
 .. code-block:: text
 
@@ -80,9 +91,10 @@ centre, since the group with its two buffers taken is no longer complete.
    spares: spread over 63705 cells: worst 22.0 um (_85376_ at 109.5, 77.9), 95th percentile 15.7 um
    PASS spare cells: groups, area, ties, outputs, scan, vt, keep-outs and spread in build/salmon_pal_metal/6_final.odb
 
-Read without the list of used spares, the same database fails seven
-findings (the two loaded outputs, the freed inputs and dont_touch, and
-group 22's centre), which shows that the list is what lets them pass.
+Run without the list of used spares, the same check on the same database
+ends with ``FAIL spare cells: 7 findings`` (the two loaded outputs, the
+freed inputs and dont_touch, and group 22's centre), which shows that the
+list is what lets them pass.
 
 Rehearsal on release14a
 -----------------------
@@ -91,6 +103,7 @@ A first start at 03:15:35, beside release14a's sign-off run, was stopped
 in its detailed route so that ``signoff run --release`` had the memory
 that the router held (about 23 GB). A second start at 03:38 ran through,
 in 1,274 s.
+
 .. code-block:: text
 
    metal: net4476 (14 loads, centre 114.4, 78.7 um) re-driven by spare_22_buf0 and spare_22_buf1, group 22 at 13.1 um
@@ -99,7 +112,7 @@ in 1,274 s.
    extracted FF   setup WNS    224.6 TNS        0.0  hold WNS      3.3 TNS        0.0 ps
    extracted SS   setup WNS     16.0 TNS        0.0  hold WNS      5.5 TNS        0.0 ps
 
-Timing equals release14's finish stage (setup +16.0 ps at SS, hold +5.5 ps
+Timing equals release14a's finish stage (setup +16.0 ps at SS, hold +5.5 ps
 at SS and +3.3 ps at FF, on the flow's own extraction). The re-driven net's
 buffers keep 480.9 ps of setup slack. Sign-off of the frozen, equivalence
 and structure checks (``--only``):
@@ -113,7 +126,7 @@ and structure checks (``--only``):
            pass logic: 0 changes
            pass layer/V7: 0 changes
            pass layer/M8: 0 changes
-   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+   (report) cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
 
 No cell was added, moved or resized, and only the four nets that the edit
 took off were rerouted. These figures are the rehearsal's, not the
@@ -123,7 +136,7 @@ release's.
 or more loads: 175.2 um from ``place4476`` to 14 loads.
 
 A whole ``signoff run`` of the metal configuration on the same result
-(04:26 to 04:48 the next morning, ``-j 6``) passed every check but one:
+(04:26 to 04:48 the same morning, ``-j 6``) passed every check but one:
 
 .. code-block:: text
 
@@ -148,9 +161,9 @@ under ``salmon_pal_metal``, apart from the release's.
 Trial on a stand-in
 -------------------
 
-Before release14 existed, the stage ran once on a stand-in: the routed
-database of the stopped first attempt at 0c13b46 (t1 in
-runs/release14.rst), copied as a final database, without the ECO rounds'
+Before release14a existed, the stage ran once on a stand-in: the routed
+database of the stopped first attempt at 0c13b46 (t1 among the tree
+trials of the Release14a record), copied as a final database, without the ECO rounds'
 hold repair and without fill. The change re-drove ``net4476`` (175.2 um,
 14 loads) with ``spare_22_buf0`` and ``spare_22_buf1``, whose group stands
 13.1 um from the loads' centre. The edit took 4 nets off their wires
@@ -214,8 +227,7 @@ flop0 of a group, FF hold                    groups   worst
 ===========================================  =======  ===================
 meets hold direct                            32
 meets hold through both ``BUFx2``            63
-misses through both, behind an ECO clock     7        -45.1 ps (group 40)
-sink buffer of ``net7757``
+misses through both, behind ECO buffers      7        -45.1 ps (group 40)
 misses through both, on a tree leaf          10       -17.5 ps (group 58)
 ===========================================  =======  ===================
 

@@ -3,13 +3,17 @@ Release14: the release run of 1.4
 
 Release14 is the release run of Salmon-PAL 1.4: ``make signoff`` in a
 fresh clone of commit 39f796c with an empty build folder, on 15 cores, in
-one uninterrupted run from 04:41:12 to 06:34:49. 1.4 adds 80 groups of spare
+one uninterrupted run from 04:41:12 to 06:34:49. ``make`` ended with
+status 2 because the own checks end on the net capacitance correlation's
+miss. The metal-only rehearsal ran beside the sign-off run and the own
+checks, from 06:12:51, in a folder of its own, which lengthened their
+times but not their results. 1.4 adds 80 groups of spare
 cells to release 1.3's base for changes made in metal only, as the
 specification's Spare cells section gives them. The RTL, the bench, the
 limits, the floorplan and the synthesised netlist are release 1.3's, and
 the netlist is byte for byte release13's.
 
-Release14a (runs/release14a.rst) was the first attempt, three passes at
+Release14a, recorded on its own, was the first attempt, three passes at
 three commits. Its third pass reached SIGNOFF OPEN but missed the
 specification's 30 ps on two port registers. 39f796c adds one ECO step for
 them, and nothing else that the flow reads changes: every stage up to
@@ -38,8 +42,7 @@ ECO round 2         06:07:35   13.7     26 cells (hold), 0 violations
 ECO round 3         06:09:11   1.6      shift mode, nothing to repair, database kept
 finish              06:11:05   1.9      65,625 cells, final database and views
 sign-off run        06:25:58   14.9     SIGNOFF OPEN, 27 passed, mutants open
-hand-off, own       06:34:49   8.9      read-back passed, 11 of 12 own checks
-checks
+own checks          06:34:49   8.9      hand-off read-back passed, 11 of 12 own checks
 ==================  =========  =======  ===================================================
 
 Port registers
@@ -50,10 +53,13 @@ but once routed two SRAM read registers at the ends of scan chains,
 ``u_index_high.rdata[2]`` and ``u_index_low.rdata[14]``, came 34.4 and
 34.0 ps before core_clk's mean at SS. Both sit on ``clknet_leaf_83``, a
 leaf that the tree stage had resized to a ``BUFx4`` at -27.9 ps and then
-left alone within its 20 ps bound. The next earliest port register was
-17.2 ps early. The routed database already showed the miss (-34.1 ps on
-the extraction of ``5_route.odb``), so the ECO, which times that
-extraction, can see it. ECO round 1 now gives port registers more than
+left alone within its 20 ps bound. The global route stage's clock sink
+repair then found that leaf at 67.1 ps of slew and gave it a ``BUFx6f``,
+which made it earlier, and no stage after the tree judged port registers
+until the ECO step below. The next earliest port register was 17.2 ps early.
+``scripts/port_registers.tcl`` on release14a's routed database, with the
+ECO's extraction of it, already read -34.1 ps, so the ECO, which times
+that extraction, can see the miss. ECO round 1 now gives port registers more than
 25 ps early at SS or FF a ``BUFx4`` of their own on their leaf net:
 
 .. code-block:: text
@@ -61,7 +67,8 @@ extraction, can see it. ECO round 1 now gives port registers more than
    port register clock pins over 25 ps early: 2
    eco: clknet_leaf_83_core_clk_regs, 2 port register clock pins over 25 ps early, buffered by eco_portbuf_016052 at (118.0, 3.0)
 
-The other 20 registers of the leaf keep their clock. Round 2 found no
+The other 20 clock pins of the leaf (18 registers and two spare flops)
+keep their clock. Round 2 found no
 port register over 25 ps early. The change was tried first on a copy of
 release14a's routed database, whose final DEF came out byte for byte
 equal to release14's.
@@ -141,8 +148,8 @@ utilization, with and without spares   55.9%, 55.2%      55.9%, 55.2%      55.1%
 IR drop, VDD and VSS                   1.46%, 1.44%      1.46%, 1.44%      1.46% worst
 power                                  58.0 mW           58.0 mW           57.6 mW
 SLVT share                             0 of 65,625       0 of 65,624       0 of 63,093
-cells after routing, with and without  65,625, 63,705    65,624, 63,704    63,093
-spares
+cells after routing                    65,625            65,624            63,093
+cells after routing without spares     63,705            63,704            63,093
 ECO slew buffers (round 1, round 2)    8, 0              8, 0              2, 0
 ECO port register buffers              1 (2 pins)        none              none
 coverage, lines and branches           99.76%, 99.23%    99.76%, 99.23%    99.76%, 99.23%
@@ -200,7 +207,7 @@ Not done
 * Hold into a spare flop on a late leaf: ``scripts/spare_hold_probe.tcl``
   on this build's final database gives -64.5 ps direct and -38.6 ps
   through both of the group's hold buffers for ``spare_30_flop0``, and 17
-  of the 80 groups' first flops miss through both (runs/eco14.rst).
+  of the 80 groups' first flops miss through both (the Eco14 record).
 * The spare flops stay joined to the leaf nearest to them, some on nets
   that also drive buffers. Joining them to pure leaves only was not tried.
 * The floorplan check ran in CI on CI's own global placement, not on this

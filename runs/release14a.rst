@@ -3,7 +3,7 @@ Release14a: first attempt at the release run of 1.4
 
 Release14a was the first attempt at the release run of Salmon-PAL 1.4:
 ``make signoff`` in a fresh clone with an empty build folder, on 15 cores.
-Release14 (runs/release14.rst) is the release run that replaced it. 1.4
+Release14, with a record of its own, is the release run that replaced it. 1.4
 adds 80 groups of spare cells to release 1.3's base for changes made in metal
 only, as the specification's Spare cells section gives them. The RTL, the
 bench, the limits, the floorplan and the synthesised netlist are release
@@ -39,11 +39,11 @@ ECO, finish, 1st    01:05                sign-off FAIL on clock slew (126.3 ps),
 ECO, finish, 2nd    02:25:55   32.5     sign-off FAIL on clock slew (140.7 ps)
 ECO rounds, 3rd     03:11:37   30.7     see below
 finish              03:13:25   1.8      65,624 cells, final database
-sign-off run        03:34:24   19.6     SIGNOFF OPEN, 27 passed, mutants open
+sign-off run        03:30:44   15.9     SIGNOFF OPEN, 27 passed, mutants open
 ==================  =========  =======  ===================================================
 
 The first pass ran from 23:28:48 to 01:35:42 with its own checks, the
-second from 01:53:31, and the third from 02:40:53. The stages of a clean
+second from 01:53:31, and the third from 02:40:38. The stages of a clean
 run at 69e6ebc add up to about 1 hour 50 minutes by these times.
 
 Tree trials before the run
@@ -63,7 +63,7 @@ sinks. Its tree stage ended with the west input port registers
 Release13's tree stage ended at -24.0 to +25.4 ps at SS and -13.6 to
 +21.7 ps at FF. The run was stopped in its first ECO round, and its routed
 database served as the stand-in for the metal-only stage's first trial
-(runs/eco14.rst). Four changes were then tried in the working build, t2
+(the Eco14 record). Four changes were then tried in the working build, t2
 and t3 on t1's placement and t4 and t5 on the placement without groups in
 the west band, each judged by the tree stage's port register report:
 
@@ -126,6 +126,7 @@ fails a spare on a chain.
 The spare flops' placement on branch nets is left as it is: the tree stage
 would need to pick pure leaves, and that change would rerun the flow from
 the tree.
+
 Second pass: one buffer for a spread leaf
 -----------------------------------------
 
@@ -241,8 +242,8 @@ utilization, with and without spares   55.9%, 55.2%      55.1%
 IR drop, worst rail                    1.46%             1.46%
 power                                  58.0 mW           57.6 mW
 SLVT share                             0 of 65,624       0 of 63,093
-cells after routing, with and without  65,624, 63,704    63,093
-spares
+cells after routing                    65,624            63,093
+cells after routing without spares     63,704            63,093
 ECO slew buffers (round 1, round 2)    8, 0              2, 0
 coverage, lines and branches           99.76%, 99.23%    99.76%, 99.23%
 mutants                                23 of 30          23 of 30

@@ -42,7 +42,7 @@ rerouted, and the metal configuration's whole sign-off run gave SIGNOFF
 OPEN with 28 checks passed, drc and lvs among them, and mutants the only
 open one (`runs/eco14.rst`). Release14a (`runs/release14a.rst`), the
 first attempt, took three passes at three commits and left two port
-registers 34.4 ps early.
+registers up to 34.4 ps early.
 
 What is closed, from release14: timing in both modes at SS, TT and FF
 (setup +16.00 ps in func at SS, hold +6.86 ps at FF), clock slew (50.7 ps
@@ -105,7 +105,7 @@ figures.
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
 | static IR drop | 3% per rail | worst rail 1.46% (SRAM power as stated in the limits, so an estimate) | release14 sign-off run |
 | net capacitance correlation | within 10% for 90% of routed nets over 30 um | 57.3% of 4,695 nets on the GCell-priced global route estimate, worst layer M6 38.8% of 1,321; release13 read 57.7%, release1 60.5% | release14, `scripts/net_cap_correlation.tcl`; missed |
-| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement +2.9 and +61.0 ps, tree +2.7 and +55.2 ps, global route +7.7 and +71.4 ps, against routed +22.9 and +79.1 ps | release13, `scripts/slack_correlation.tcl` |
+| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement +2.6 and +60.8 ps, tree +5.0 and +60.1 ps, global route +6.8 and +79.7 ps, against routed +16.0 and +91.2 ps | release14, `scripts/slack_correlation.tcl` |
 | hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release14, `scripts/handoff_readback.tcl` |
 | mutants | 26 of 30, 14 of 20 in control | 23 of 30 (missed) and 18 of 20 | release14 sign-off run; listed in `signoff/pending` |
 | coverage | 90% of lines and branches | 99.76% of lines, 99.23% of branches | release14 sign-off run, and in CI |
@@ -135,19 +135,22 @@ Known weaknesses, none of which fails a check:
   Routed and extracted they are within +25.8 ps, and the ECO mends only
   early port registers, so a late one after routing would stay late.
 - The core_clk insertion delay at SS spreads from 228.9 to 368.2 ps around
-  its mean of 277.0 ps on the hand-off read-back (release14). The late end
-  is the residual macros' read registers and the spare flops behind the
-  ECO's clock sink buffers on `net7757`, the leaf that the global route
-  stage spread over 67 by 92 um. Their paths meet setup and hold, but the
+  its mean of 277.0 ps on the hand-off read-back (release14). A listing of
+  every register's clock arrival at SS on release14's final database (an
+  OpenSTA session with the functional SDC and the final SPEF, not kept as
+  a script) puts the latest at the residual macros' read registers and
+  the spare flops behind the ECO's clock sink buffers on `net7757`, the
+  leaf that the global route stage spread over 67 by 92 um. Their paths meet setup and hold, but the
   tree there is about 90 ps later than the mean.
 - The metal-only configuration's `layers` names the supply mesh, which
   sign-off holds unchanged, and leaves the signal layers free.
 - The tree stage adds 789 shift hold buffers (release 1.3: 675, release
   1.2: 371) and 7,466 functional ones (release 1.3: 6,943).
 - The floorplan stage takes about 8 minutes against release 1.2's 3, and
-  CI's `make test` 15.3 minutes (919 s on a clean clone of a7e1fc4 with an
-  empty HOME, the spare check and its fault test taking about 40 s of it)
-  against about 10 at release 1.2.
+  CI's `make test` 15.3 to 16.9 minutes (919 s on a clean clone of
+  a7e1fc4 with an empty HOME, 1,015 s at 2e98447 beside another run; the
+  spare check and its fault test take about 40 s of it) against about 10
+  at release 1.2.
 - The predictor's branch for a fourth free image slot cannot be reached,
   since at most two slots are in use when a node starts. It stays in the
   RTL as dead code.
