@@ -109,6 +109,7 @@ if {[catch {
   set channels [spare_keepouts 1]
   set complete {}
   set taken {}
+  set taken_centres {}
   dict for {group insts} $groups {
     set names {}
     set group_ok 1
@@ -207,7 +208,7 @@ if {[catch {
     if {$group_ok} {
       lappend complete $centre
     } elseif {[dict exists $taken $group]} {
-      dict set taken $group $centre
+      lappend taken_centres $centre
     }
   }
 
@@ -217,8 +218,7 @@ if {[catch {
   foreach centre $centres {
     lassign $centre cx cy
     set found 0
-    foreach group [concat $complete [dict values $taken]] {
-      if {[llength $group] != 3} continue
+    foreach group [concat $complete $taken_centres] {
       lassign $group name gx gy
       if {abs($gx - $cx) + abs($gy - $cy) <= $centre_tolerance} {
         set found 1
