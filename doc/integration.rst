@@ -394,9 +394,12 @@ A core reset alone (the Salmon-PAL specification, section Reset):
 * All registers return to their reset values, so STATUS and CU_COUNT read
   zero and software must program the block again.
 * ``reg_ack`` is low from the third ``reg_clk`` edge after ``rst_core_n``
-  falls. An access that the core had not acknowledged when the reset came is
-  executed once after the reset. An access acknowledged before it is not
-  executed again, even when ``reg_req`` stays high across the reset.
+  falls. An access whose acknowledge the reg_clk side had taken before the
+  reset cleared it is not executed again and completes with its result from
+  before the reset, even when ``reg_ack`` rises after the reset, so such a
+  write has been cleared. Any other access is executed once after the reset.
+  An access acknowledged before the reset is not executed again, even when
+  ``reg_req`` stays high across the reset.
 
 A register clock reset alone:
 

@@ -40,8 +40,8 @@ port                        width  dir  clock       meaning
 ==========================  =====  ===  ==========  ===============================
 
 West and east traffic is valid-only, with no backpressure. The header is
-presented in the same cycle as its CU's first group, or before the first
-group. The register port and the test ports are described below.
+presented in the same cycle as its CU's first group. The register port and
+the test ports are described below.
 
 The parameter ``COLUMNS`` is 8 in the delivered block. It may be set to 8
 to 12 or 14, and any other value stops elaboration with a message, because
@@ -56,6 +56,8 @@ The requester drives ``reg_req``, ``reg_write``, ``reg_addr`` and
 handshake has four phases: ``reg_req`` rises, ``reg_ack`` rises, ``reg_req``
 falls, ``reg_ack`` falls. ``reg_rdata`` is valid while ``reg_ack`` is high
 after a read. A new request may be raised once ``reg_ack`` is low.
+``reg_clk`` may stop between accesses, with ``reg_req`` and ``reg_ack`` low,
+but runs while either reset is asserted and at its release.
 
 With both resets released, ``reg_ack`` rises at most 8 reg_clk cycles after
 the first reg_clk edge that sees ``reg_req`` high, and falls at most 2
@@ -67,7 +69,8 @@ Registers
 ---------
 
 Addresses are byte addresses. Reads of other addresses return zero, and
-writes to them and to read-only registers are ignored.
+writes to them and to read-only registers are ignored. Bits outside the
+listed fields read zero.
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +115,19 @@ writes to them and to read-only registers are ignored.
      - LAST_DECISION
      - ro
      - 0
-     - bits 7:0 tag, 8 palette, 9 YCgCo, 10 short, 11 ``split32``, 15:12 ``split16``; loaded at cycle 1,256 of each CU
+     - bits 7:0 tag, 8 palette, 9 YCgCo, 10 short, 11 ``split32``, 15:12 ``split16``; loaded at the end of cycle 1,258 of each CU
    * - 0x01C
      - IDENT
      - ro
      - constant
      - bits 31:16 0x0501, 15:8 revision 0x01, 7:0 ``COLUMNS``
 
-When a status event and a write of one to its bit fall in the same cycle,
-the bit stays set. The rw registers read back the stored value. The
-registers of the CU in progress are the shadows loaded at its header, so a
-write changes nothing before the next accepted header.
+A west event in cycle k (cycle 384 of the CU for a short CU) shows in
+STATUS and CU_COUNT to a read executed from cycle k + 3. When a status
+event and a write of one to its bit fall in the same cycle, the bit stays
+set. The rw registers read back the stored value. The registers of the CU
+in progress are the shadows loaded at its header, so a write changes
+nothing before the next accepted header.
 
 Test ports
 ----------

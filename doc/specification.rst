@@ -596,18 +596,22 @@ Core reset alone (``rst_core_n`` low):
 * Every CU in progress is abandoned. ``east_valid`` is low from the first
   core_clk edge after the reset reaches the logic until the reset ends, and
   no partial message is finished afterwards.
-* West traffic is ignored during the reset. The first header after the
-  reset is accepted whatever its timing, and the predictor starts empty.
+* The first west input taken is the one presented after the second
+  core_clk edge that follows the rise of ``rst_core_n``, or after the third
+  when the synchronizer resolves late. Earlier input is ignored. The first
+  header taken is accepted whatever its timing, and the predictor starts
+  empty.
 * The registers return to their reset values and the status bits clear.
-* The register port: a read or write whose acknowledge had not reached the
-  reg_clk side when the reset came is executed after the reset ends, once.
-  The reset clears the registers, so such a write takes effect once, after
-  the reset. An access
-  acknowledged before the reset is not executed again, even if
-  ``reg_req`` stays high across the reset. ``reg_ack`` is low while the core
-  is in reset, from the third reg_clk edge after ``rst_core_n`` falls. An
-  acknowledge already crossing when the reset falls completes with the read
-  data that the core had latched, since that register has no reset.
+* The register port: a read or write whose acknowledge the reg_clk side
+  had taken before the reset cleared it is not executed again. It completes
+  with its result from before the reset, even when ``reg_ack`` rises after
+  the reset, so such a write has been cleared by the reset. Any other
+  access is executed once after the reset ends, and a write takes effect
+  then. An access acknowledged before the reset is not executed again, even
+  if ``reg_req`` stays high across the reset. ``reg_ack`` is low while the
+  core is in reset, from the third reg_clk edge after ``rst_core_n`` falls.
+  An access waiting through the reset is acknowledged at most 8 reg_clk
+  cycles after the first reg_clk edge that sees ``rst_core_n`` high.
 * ``rst_core_n`` must stay low for at least four reg_clk cycles and 16
   core_clk cycles, with both clocks running.
 
@@ -1975,11 +1979,11 @@ Modes and constraints
 
 In both modes the setup uncertainty is 30 ps and the hold uncertainty
 8 ps. The flow adds a setup margin for each stage before routing (80 ps at
-the floorplan, 40 ps at placement, 15 ps after the clock tree). Cell and net
-delays carry 5% early and late derates, and the fakeram cells 10%, since
-their views are typical only. Every input is driven by a ``BUFx4`` and
-every output loads 10 fF. Port budgets count from the mean arrival of the
-clock at the registers.
+the floorplan, 50 ps at placement, 15 ps after the clock tree and 10 ps at
+global route). Cell and net delays carry 5% early and late derates, and the
+fakeram cells 10%, since their views are typical only. Every input is
+driven by a ``BUFx4`` and every output loads 10 fF. Port budgets count
+from the mean arrival of the clock at the registers.
 
 In shift the reset pins are plain inputs, because the synchronizers are
 bypassed, and one clock on both pins times every path between the two trees
