@@ -109,6 +109,8 @@ module pal_predictor #(
   image_t      node32_image;
   image_t      kept_image;          // predictor left for the next CU
   logic        branch_live;
+  image_t      branch_now;          // branch image with a node finishing now
+  logic        branch_live_now;
   logic        node16_live;
   logic        node32_live;
 
@@ -137,6 +139,7 @@ module pal_predictor #(
 
   engine_t     engine_state;
   logic        start_node;
+  logic        engine_free;
   logic        scan_exit;
   logic        new_exit;
   logic        done_fire;
@@ -245,14 +248,19 @@ module pal_predictor #(
   logic [3:0][63:0] bank_rdata;
   logic [63:0] remap_word;
 
-  // Input image of the node about to start.
+  // Input image of the node about to start. A node may start in the
+  // result cycle of an 8x8 node, so the finishing image stands in for the
+  // branch image that it replaces at the end of that cycle.
+  assign branch_now = (done_fire & ~engine_node[4]) ? finished_image : branch_image;
+  assign branch_live_now = branch_live | (done_fire & ~engine_node[4]);
+
   always_comb begin
     if (chain_node == 5'(LAST_NODE)) begin
       selected_image = cu_image;
     end else if (chain_node[4] || chain_node[1:0] == 2'd0) begin
       selected_image = quadrant_image;
     end else begin
-      selected_image = branch_image;
+      selected_image = branch_now;
     end
   end
 
@@ -267,7 +275,7 @@ module pal_predictor #(
       if (quadrant_image.pair != selected_image.pair && quadrant_image.slot == 2'(s)) begin
         slot_used[s] = 1'b1;
       end
-      if (branch_live && branch_image.pair != selected_image.pair && branch_image.slot == 2'(s)) begin
+      if (branch_live_now && branch_now.pair != selected_image.pair && branch_now.slot == 2'(s)) begin
         slot_used[s] = 1'b1;
       end
       if (node16_live && node16_image.pair != selected_image.pair && node16_image.slot == 2'(s)) begin
@@ -293,9 +301,11 @@ module pal_predictor #(
 
   // NODE START
   // A node starts once its palette sits in the next-node registers, the
-  // previous node has written its last bank word and any quadrant choice
-  // is made. A short CU starts no further node.
-  assign start_node = chain_live & next_full & ~choose_pending & ~cu_short & ~cu_start & (engine_state == ENGINE_IDLE);
+  // previous node has formed its last bank word and any quadrant choice
+  // is made. After an 8x8 node no choice follows, so the next node starts
+  // in its result cycle. A short CU starts no further node.
+  assign engine_free = (engine_state == ENGINE_IDLE) | (done_fire & ~engine_node[4]);
+  assign start_node = chain_live & next_full & ~choose_pending & ~cu_short & ~cu_start & engine_free;
 
   // IMAGE ROLES
   always_ff @(posedge gated_clk) begin
@@ -515,7 +525,9 @@ module pal_predictor #(
           end
         end
         default: begin
-          if (done_fire) begin
+          if (start_node) begin
+            engine_state <= ENGINE_SCAN;
+          end else if (done_fire) begin
             engine_state <= ENGINE_IDLE;
           end
         end
@@ -596,9 +608,9 @@ module pal_predictor #(
 
   // BANK WRITES
   // Head and tail words go to the banks from registers, one cycle after
-  // the packers form them. A node writes its last word before it leaves
-  // the new-color phase, and the next node reads no earlier than three
-  // cycles after that, so the delay meets no read of the word.
+  // the packers form them. A node forms its last word before it leaves the
+  // new-color phase, so the bank takes it by the next node's start cycle,
+  // ahead of that node's first read.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       head_write_q <= 1'b0;
@@ -896,8 +908,8 @@ module pal_predictor #(
         assert (!(bank_read[b] && bank_write[b]))
           else $error("pal_predictor: bank %0d read and written in one cycle", b);
       end
-      assert (!(start_node && (head_write_q || tail_write_q)))
-        else $error("pal_predictor: bank write still pending at a node start");
+      assert (!(start_node && (head_write || tail_write)))
+        else $error("pal_predictor: bank word still forming at a node start");
     end
   end
 
