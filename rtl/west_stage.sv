@@ -162,13 +162,15 @@ module west_stage (
   end
 
   // ERROR EVENTS
+  // A group discarded after an early header raises the early-header event
+  // again, not the stray-group event.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_early_header <= 1'b0;
       event_stray_group <= 1'b0;
       event_short_cu <= 1'b0;
     end else begin
-      event_early_header <= early;
+      event_early_header <= early | (pix_valid_q & drop_now);
       event_stray_group <= stray;
       event_short_cu <= short_now;
     end
