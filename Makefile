@@ -221,11 +221,21 @@ $(HANDOFF_DIR)/readback.rpt: $(STAMPS)/handoff
 	THREADS=$(CHECK_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) tclsh scripts/handoff_readback.tcl 2>&1 | tee $(LOGS)/handoff_readback.log
 
 # SIGN-OFF
-# A hand-off whose read-back fails leaves the rest of the run going.
+# Every step runs even when one before it failed, and each failure is noted
+# in a file that the last line reads. The steps stay on lines of their own,
+# since make -n runs every line that calls $(MAKE).
+SIGNOFF_COMMAND ?= signoff
+SIGNOFF_FAILED := $(LOGS)/signoff_failed.txt
+
 signoff: $(BLOCK_DIR)/6_final.gds
-	-signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log
-	-$(MAKE) handoff
-	THREADS=$(CHECK_THREADS) scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log
+	@mkdir -p $(LOGS)
+	@rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF_COMMAND) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log \
+	  || echo "sign-off run" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo "hand-off read-back" >> $(SIGNOFF_FAILED)
+	THREADS=$(CHECK_THREADS) scripts/own_checks.sh 2>&1 | tee $(LOGS)/own_checks.log \
+	  || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 
 # METAL-ONLY CHANGE
 # A change that takes spare cells of the release's base, in its own build
@@ -246,10 +256,17 @@ $(METAL_DIR)/6_final.gds: $(METAL_DIR)/stamps/metal
 
 # Its figures go to runs/signoff.csv under the configuration's own name, apart
 # from the release's, as the record check wants a row for each configuration.
+METAL_FAILED := $(METAL_DIR)/logs/signoff_failed.txt
+
 signoff-metal: $(METAL_DIR)/6_final.gds
-	-signoff run signoff/$(BLOCK)_metal.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(BLOCK)_metal 2>&1 | tee $(METAL_DIR)/logs/signoff.log
+	@mkdir -p $(METAL_DIR)/logs
+	@rm -f $(METAL_FAILED)
+	$(SIGNOFF_COMMAND) run signoff/$(BLOCK)_metal.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(BLOCK)_metal 2>&1 \
+	  | tee $(METAL_DIR)/logs/signoff.log || echo "sign-off run" >> $(METAL_FAILED)
 	STAGE_DB=$(METAL_DIR)/6_final.odb SPARES_USED=$(METAL_DIR)/spares_used.txt \
-	  $(call openroad_at,$(CHECK_THREADS)) scripts/check_spares.tcl 2>&1 | tee $(METAL_DIR)/logs/check_spares.log
+	  $(call openroad_at,$(CHECK_THREADS)) scripts/check_spares.tcl 2>&1 | tee $(METAL_DIR)/logs/check_spares.log \
+	  || echo "spare check" >> $(METAL_FAILED)
+	@if [ -e $(METAL_FAILED) ]; then echo "signoff-metal: failed: $$(paste -sd, $(METAL_FAILED))"; exit 1; fi
 
 # PICTURES
 # Drawn from the databases that the build holds, so no stage runs for them.

@@ -461,8 +461,12 @@ Sign-off and own checks
 
 ``make signoff`` runs ``signoff run``, ``make handoff`` and the own checks
 (scan shift and balance, SLVT share, net capacitance and slack correlation,
-reset X check, reset in pass, port registers, hand-off read-back). Only a
-failed own check fails the target.
+reset X check, reset in pass, port registers, hand-off read-back). Every
+step runs, and the target fails when any of them fails: a sign-off run that
+ends with a status other than 0 (SIGNOFF FAIL or ERROR, a crash), the
+hand-off read-back or an own check. SIGNOFF OPEN ends with 0, so the open
+items of ``signoff/pending`` alone do not fail it. ``make signoff-metal``
+ends the same way on its sign-off run and its spare check.
 
 * The reset X check runs the four-state testbench ``tb/reset_x_tb.sv`` in
   Icarus against the RTL.

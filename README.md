@@ -193,7 +193,7 @@ library only.
 | `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode (hold repaired to 7 ps for a 5 ps goal, FF views read first), a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair; each round buffers the loads still over 288 ps of slew (`ECO_REPAIR=0` keeps the routed database) |
 | `make finish` | fill, final database, netlist, SPEF, the SDC of each mode, LEF, Liberty at SS, TT and FF, and the GDS streamed by KLayout with a run-time copy of the platform's technology file, which holds the layer numbers |
 | `make handoff` | gathers the hand-off views from the final database into `build/salmon_pal/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chains) and reads them back as a top would, against the block's own timing at SS and FF |
-| `make signoff` | the whole `signoff run`, the hand-off views and the project's own checks |
+| `make signoff` | the whole `signoff run`, the hand-off views and the project's own checks; every step runs, and the target fails when any of them fails (SIGNOFF OPEN passes) |
 | `make metal` | a metal-only change on the release's final database, in `build/salmon_pal_metal/`: the change in `flow/salmon_pal/metal_change.tcl` takes spare cells, and only the nets it touches are routed again |
 | `make signoff-metal` | the whole `signoff run` of `signoff/salmon_pal_metal.toml`, which holds the base layers frozen against the release, and the spare check on the changed database |
 | `make traffic` | the placed length of the nets between the units and the macro groups (the specification's traffic table) |
