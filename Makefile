@@ -300,6 +300,8 @@ cases:
 test:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/ci/bench
 	THREADS=$(THREADS) WORK_DIR=build/ci/memory_plan scripts/memory_plan_check.sh
+	THREADS=$(THREADS) WORK_DIR=build/ci/chain_timing scripts/chain_timing.sh --columns 14
+	scripts/make_status_check.sh
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml --early $(BLOCK_DIR)/3_1_gplace.odb --out build/ci/early
 	STAGE_DB=$(BLOCK_DIR)/3_1_gplace.odb $(OPENROAD) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log

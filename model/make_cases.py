@@ -323,6 +323,53 @@ def wide_pairs(rng, count, limit):
             return background, pairs
 
 
+# PREDICTOR CHAIN COUNT
+# A node's cycles by the chain count of the specification. The input image
+# is read as a head (the final palette of the node that made it) and a tail
+# in separate words, two entries a word, so an odd head costs a read.
+def node_cycles(head, length, new):
+    reads = (head + 1) // 2 + (length - head + 1) // 2
+    return 1 + reads + 2 + 1 + 1 + (new + 1) // 2 + 1
+
+
+def slowest_node(columns):
+    return node_cycles(1, model.PREDICTOR_SIZE, columns)
+
+
+def final_size(pricing):
+    return pricing.reused + len(pricing.new_colors)
+
+
+def chain_heads(chain, start_head):
+    """Head length of each node's input image, and of the image that the CU leaves in palette mode."""
+    heads = {}
+    quadrant_head = start_head
+    for quadrant in range(4):
+        branch_head = quadrant_head
+        for k in range(4):
+            number = 4 * quadrant + k
+            heads[number] = branch_head
+            branch_head = final_size(chain.pricings[number])
+        heads[16 + quadrant] = quadrant_head
+        quadrant_head = branch_head if chain.split16[quadrant] else final_size(chain.pricings[16 + quadrant])
+    heads[20] = start_head
+    return heads, quadrant_head if chain.split32 else final_size(chain.pricings[20])
+
+
+def odd_node_size(columns):
+    return columns - 1 + columns % 2
+
+
+def chain_worst_cu(rng, source, columns):
+    """Sixteen 8x8 nodes of the largest odd number of colors within the cap, each node's colors
+    first and then repeated at random, on random predicted pixels."""
+    pixels = []
+    for _ in range(16):
+        pixels.extend(run_pixels(rng, source.take(odd_node_size(columns)), 64, longest=1))
+    predicted = [rgb(*(rng.randrange(256) for _ in range(3))) for _ in pixels]
+    return groups_from_pixels(pixels, predicted)
+
+
 # PALETTE
 def escape_leaves(rng, fresh, columns, escape_leaves_at):
     """Sixteen 8x8 leaves of `columns` colors; the listed leaves get two escapes a group once full."""
@@ -456,6 +503,19 @@ def make_palette(columns):
         wide_cus.append(number)
         number += 1
 
+    # last, the slowest chain at the reset register values: the first CU
+    # fills the predictor from empty, and in the second every node from the
+    # 16x16 node of quadrant 0 on takes the most cycles that the chain count
+    # allows
+    case.write((number - 1) * model.SLOT + 400, model.ADDRESS_ERROR_LIMIT, model.RESET_LIMIT)
+    case.write((number - 1) * model.SLOT + 700, model.ADDRESS_RATE_WEIGHTS, model.RESET_WEIGHTS)
+    chain_source = ColorSource(6000, 20)
+    chain_cus = [number, number + 1]
+    for position in chain_cus:
+        groups = chain_worst_cu(rng, chain_source, columns)
+        case.cu(position * model.SLOT, 0x20 + position, groups, predictor_reset=position == chain_cus[0])
+    number += 2
+
     outcome = case.run()
     results = outcome.results
     for result in results:
@@ -498,6 +558,29 @@ def make_palette(columns):
     reused = [results[5].chain.pricings[leaf].reused for leaf in results[5].chain.leaves]
     require(sum(reused) > 0 and results[5].chain.pricings[results[5].chain.leaves[0]].input_length == 0,
             "palette: reset-flag CU")
+
+    first, second = (results[number] for number in chain_cus)
+    require(first.start == [] and second.start == first.predictor, "palette: chain CUs start predictors")
+    require(len(first.predictor) == model.PREDICTOR_SIZE, "palette: first chain CU leaves no full predictor")
+    settings = shadow(columns)
+    start_head = 0
+    for result in (first, second):
+        require(settings_at(case, result.cycle) == settings,
+                f"palette: CU {result.tag:#x} not at the reset register values")
+        require(result.palette == 1 and result.split32 == 1, f"palette: CU {result.tag:#x} not split in palette mode")
+        for node in range(21):
+            size = len(result.nodes[node].colors)
+            expected = odd_node_size(columns) if node < 16 else settings.cap
+            require(size == expected, f"palette: CU {result.tag:#x} node {node} has {size} colors")
+            require(len(result.chain.pricings[node].new_colors) == size,
+                    f"palette: CU {result.tag:#x} node {node} reuses")
+        heads, start_head = chain_heads(result.chain, start_head)
+    for node in [16] + list(range(4, 16)) + [17, 18, 19, 20]:
+        pricing = second.chain.pricings[node]
+        cycles = node_cycles(heads[node], pricing.input_length, len(pricing.new_colors))
+        require(cycles == slowest_node(columns),
+                f"palette: CU {second.tag:#x} node {node} takes {cycles} cycles by the chain count,"
+                f" not {slowest_node(columns)}")
     return case, outcome
 
 
@@ -619,17 +702,31 @@ def make_errors(columns):
     for cycle in strays:
         case.group(cycle, model.pack_group(fresh.take(4), [GRAY] * 4))
 
+    # CU 6: an early header in its depth-32 pass, the early-header bit
+    # cleared after it, and then a group that the early header discards
+    start6 = start5 + model.SLOT
+    case.cu(start6, 0x48, screen_groups(rng, reused))
+    case.header(start6 + 700, 0x49)
+    case.write(start6 + 1000, model.ADDRESS_STATUS, model.STATUS_EARLY)
+    discarded = start6 + 1100
+    case.group(discarded, model.pack_group(fresh.take(4), [GRAY] * 4))
+
     outcome = case.run()
     results = outcome.results
     without = model.Model(columns).run([line for line in case.stream() if line[0] not in strays], case.writes)
     require([result.words for result in results] == [result.words for result in without.results],
             "errors: stray groups in the passes taken")
-    require([result.tag for result in results] == [0x40, 0x43, 0x44, 0x45, 0x46, 0x47], "errors: accepted CUs")
-    require([result.short for result in results] == [0, 1, 0, 1, 0, 0], "errors: short CUs")
-    require([result.palette for result in results] == [1, 0, 1, 0, 1, 0], "errors: modes")
+    require([result.tag for result in results] == [0x40, 0x43, 0x44, 0x45, 0x46, 0x47, 0x48], "errors: accepted CUs")
+    require([result.short for result in results] == [0, 1, 0, 1, 0, 0, 0], "errors: short CUs")
+    require([result.palette for result in results] == [1, 0, 1, 0, 1, 0, 1], "errors: modes")
     require(results[2].start == results[0].predictor, "errors: predictor changed by the short CU")
     require(results[4].start == results[2].predictor, "errors: predictor changed by the short CU")
     require(outcome.status == 0x7, "errors: status")
+    without_group = model.Model(columns).run([line for line in case.stream() if line[0] != discarded], case.writes)
+    require(without_group.status == 0x7 & ~model.STATUS_EARLY,
+            "errors: the discarded group of CU 6 sets no early-header bit")
+    require([result.words for result in without_group.results] == [result.words for result in results],
+            "errors: the discarded group of CU 6 taken")
 
     # had they been full, the short CUs would have added colors to the predictor
     for number, groups in short_contents.items():

@@ -476,6 +476,7 @@ class Model:
             if not pix_valid:
                 continue
             if dropping:
+                events.append((cycle, STATUS_EARLY))
                 continue
             if unit is not None and cycle - unit.cycle < WINDOW and len(unit.groups) < GROUPS:
                 unit.groups.append(pix)

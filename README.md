@@ -187,7 +187,7 @@ library only.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: bench, coverage, mutants, the memory plan check, the flow through legalized global placement with its checks, the early sign-off check, the floorplan check, and the spare check with its fault test |
+| `make test` | the test command that CI runs: bench, coverage, mutants, the memory plan check, the predictor chain's timing at `COLUMNS` 14, the exit status of `make signoff` and `make signoff-metal` on stand-in steps, the flow through legalized global placement with its checks, the early sign-off check, the floorplan check, and the spare check with its fault test |
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
 | `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode (hold repaired to 7 ps for a 5 ps goal, FF views read first), a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair; each round buffers the loads still over 288 ps of slew (`ECO_REPAIR=0` keeps the routed database) |
