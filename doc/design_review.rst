@@ -218,7 +218,7 @@ timing. The row below is the one fault found, with its test.
    * - E1
      - ``salmon_pal`` at ``COLUMNS`` = 13, 15 or 16. The parameter accepted 8 to 16, but the specification's chain timing table shows the single engine ending the chain of palette CU 0x23 at 1,257, 1,275 and 1,258, after ``pal_decide`` needs the 32x32 rate at 1,251. Such a build synthesizes without a message and fails only in simulation, on that CU.
      - serious at those widths, none at the chosen 8
-     - ``salmon_pal`` stops elaboration with a message that names the supported widths, 8 to 12 and 14, where the table shows the chain ending by 1,240. The two-engine fallback is not built. The specification, the interface and the README state the supported widths. The requirements accept 8 to 16, so 13, 15 and 16 stay a listed miss against them.
+     - ``salmon_pal`` stops elaboration with a message that names the supported widths, 8 to 12 and 14, where the table, measured again on the slowest chain that the node count allows, shows the chain ending by 1,245 (cea03b9 starts a node in the result cycle of an 8x8 node). The two-engine fallback is not built. The specification, the interface and the README state the supported widths. The requirements accept 8 to 16, so 13, 15 and 16 stay a listed miss against them, although the chain at 13 now ends at 1,245 as well.
      - Elaboration by ``read_slang`` of the RTL with ``-G COLUMNS`` at 7, 8, 12, 13, 14, 15, 16 and 17: the message stops 7, 13, 15, 16 and 17, and the others elaborate. Synthesis at 8 gives a netlist byte-identical to release11c's.
 
 Floorplan 1.3

@@ -382,42 +382,64 @@ Predictor chain timing
 The chain prices the 21 nodes in release 1.0's order: for each quadrant
 its four 8x8 nodes and then its 16x16 node, and the 32x32 node last. A
 node cannot start before its last group has been clustered and its palette
-written to the node store. A node takes one start cycle, up to 33 reads
-(two entries a word), two cycles of read latency, one compare cycle, one
-update cycle, up to ``COLUMNS/2`` writes of new colors and one result
-cycle, 47 cycles at ``COLUMNS`` = 16. Each quadrant choice adds three
-cycles after its 16x16 node.
+written to the node store. A node takes:
+
+* one start cycle,
+* up to 33 reads, two entries a word, with the head and the tail read
+  apart, so a full predictor whose head is odd takes 33,
+* three cycles of read latency, compare and update,
+* the longer of the new-color walk, one cycle for each palette word
+  (``W`` = ``COLUMNS/2`` rounded up), and the rate's last six steps, which
+  start after the update,
+* one result cycle.
+
+That is at most ``38 + max(W, 6)`` cycles, 44 at ``COLUMNS`` = 8 to 12
+and 45 at 13 and 14. After an 8x8 node no quadrant choice is pending, so
+the next node starts in the result cycle and takes one cycle less. Each
+quadrant choice adds three cycles after its 16x16 node.
 
 The 8x8 nodes follow arrival, and in every legal arrival the chain has
 priced the four 8x8 nodes of quadrant 0 before the 16x16 node of quadrant
-0 is in the node store in cycle 466. From there the chain prices its last
-17 nodes one after another, so its end depends on the nodes' content and
-hardly on the arrival. ``pal_decide`` takes the 32x32 node's rate by cycle
-1,251, which is a chain end by cycle 1,255, one cycle inside the
-predictor's own check at 1,256.
+0 is in the node store in cycle 466. Its palette prefetch starts it in
+cycle ``470 + W``. From there the chain prices its last 17 nodes one after
+another: five that do not follow an 8x8 node (that 16x16 node, the first
+8x8 node of quadrants 1 to 3 and the 32x32 node) and twelve that do. So
+the 32x32 result comes by cycle ``1,115 + W + 17 max(W, 6)``, which is
+1,221 at 8, 1,223 at 12 and 1,241 at 14. ``pal_decide`` takes the 32x32
+node's rate by cycle 1,251, which is a chain end by cycle 1,255, one cycle
+inside the predictor's own check at 1,256.
 
-``scripts/chain_timing.sh`` (run at 1685ded) measures the chain's end with the locked
-testbench and a monitor beside it, on the errors and palette runs:
+``scripts/chain_timing.sh`` measures the chain's end with the locked
+testbench and a monitor beside it, on the errors and palette runs with
+cases generated at each width (run at ba9b1df). The last CU pair of the
+palette case is the slowest chain by the count above: every node of its second CU from the
+16x16 node of quadrant 0 on meets a full predictor with an odd head and
+holds the cap's colors, all new. Rows 13, 15 and 16 were run on a copy of
+the RTL with the width stop lifted.
 
-============  ===========================  ==============================
-``COLUMNS``   latest legal arrival (CU     latest chain end of any CU
-              0x46 of the errors case)
-============  ===========================  ==============================
-8             1,033                        1,237 (palette CU 0x31)
-12            1,035                        1,239
-13            1,036                        1,257 (palette CU 0x23)
-14            1,036                        1,240
-15            1,037                        1,275 (palette CU 0x23)
-16            1,037                        1,258 (palette CU 0x23)
-============  ===========================  ==============================
+============  ============  =======================  ====================
+``COLUMNS``   latest legal  slowest chain, 32x32     latest chain end of
+              arrival,      result and chain end     any CU
+              chain end
+============  ============  =======================  ====================
+8             1,021         1,221, 1,225             1,225
+9             1,022         1,222, 1,226             1,226
+10            1,022         1,222, 1,226             1,226
+11            1,023         1,223, 1,227             1,227
+12            1,023         1,223, 1,227             1,227
+13            1,024         1,241, 1,245             1,245
+14            1,024         1,241, 1,245             1,245
+15            1,025         1,259, 1,272             1,272
+16            1,025         1,259, 1,272             1,272
+============  ============  =======================  ====================
 
-The palette CU 0x23 has sixteen 8x8 leaves, each on a full predictor with
-``COLUMNS - 6`` new colors, and takes 42 to 45 cycles a node. The single
-engine therefore holds the schedule at ``COLUMNS`` = 8, the chosen width,
-with 18 cycles to spare, and at 9 to 12 and 14, but not at 13, 15 or 16.
-``salmon_pal`` stops elaboration at those widths and outside 8 to 16, with a
-message that names the supported widths. A build at 13, 15 or 16 would need
-the fallback of two engines, one for depth 8 and one for depth 16 in line,
+Other CUs of the palette case reach the same ends. The single engine
+therefore holds the schedule at ``COLUMNS`` = 8, the chosen width, with 30
+cycles to spare, at 9 to 12, and at 14 with 10. It misses at 15 and 16.
+``salmon_pal`` stops elaboration at 13, 15 and 16 and outside 8 to 16,
+with a message that names the supported widths. At 13 the chain holds as
+at 14, but 13 is not a supported width. A build at 15 or 16 would need the
+fallback of two engines, one for depth 8 and one for depth 16 in line,
 with depth 32 read back after the ingest window, which is not built.
 
 Protocol errors
@@ -2011,7 +2033,16 @@ under ``rtl/`` or ``macros/`` or to the file list needs a reason from a
 report, a review or a failing test, named in its commit and in the run
 records.
 
-One change has been made under that freeze. Commit b30fc37 adds the
-elaboration stop for unsupported ``COLUMNS`` widths to ``salmon_pal``, for
-review row E1 (After derivative 1.1). It adds no logic, and synthesis at
-``COLUMNS`` = 8 gives a netlist byte-identical to release11c's.
+Three changes have been made under that freeze:
+
+* Commit b30fc37 adds the elaboration stop for unsupported ``COLUMNS``
+  widths to ``salmon_pal``, for review row E1 (After derivative 1.1). It
+  adds no logic, and synthesis at ``COLUMNS`` = 8 gives a netlist
+  byte-identical to release11c's.
+* Commit cea03b9 starts a predictor node in the result cycle of an 8x8
+  node, because a chain of the slowest nodes by the count in Predictor
+  chain timing missed the decision's deadline at ``COLUMNS`` = 14 (the
+  palette run's last CU pair, generated at 14).
+* Commit 6b7e67e sets the early-header bit for a group discarded after an
+  early header, as Protocol errors states, for the errors run's last CU,
+  whose STATUS read 0x6 where 0x7 was due.

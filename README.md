@@ -93,7 +93,7 @@ figures.
 | port registers against the mean clock arrival | within 30 ps | 373 core_clk and 79 reg_clk port registers within 25.8 ps at SS, TT and FF (worst `u_west.pix_q[167]`, late at FF); sign-off's port skew 25.8 ps in func (its limit 50 ps) | release14, `scripts/port_registers.tcl` and sign-off run |
 | first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release14 sign-off run, bench |
 | throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release14 sign-off run, workload |
-| predictor chain | chain end by slot cycle 1,255, so that `pal_decide` has the 32x32 rate by 1,251 | 1,033 at the latest legal arrival, 1,237 at the worst palette CU, at `COLUMNS` 8 | `scripts/chain_timing.sh` at 1685ded |
+| predictor chain | chain end by slot cycle 1,255, so that `pal_decide` has the 32x32 rate by 1,251 | on the slowest chain that the node count allows, 32x32 rate at 1,221 and chain end at 1,225 at `COLUMNS` 8, 1,241 and 1,245 at 14; 1,021 at the latest legal arrival at 8 | `scripts/chain_timing.sh` at ba9b1df, each width, and at 14 in CI |
 | compare columns | planned 12, accepted 8 to 16 | built at 8; 8 to 12 and 14 supported, 13, 15 and 16 stop at elaboration (missed) | elaboration of the RTL at b30fc37 by `read_slang` with `COLUMNS` 7, 8 and 12 to 17 |
 | scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 544 to 545 flops (0.2%), 160 spare flops on no chain, a shift simulation of 801 cycles on the final netlist | release14, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
 | outline and starting utilization | 2:1, 52%, die below release 1.0's 41,888 um2 | 258.12 x 129.06 um die (33,313 um2), 52.0% | release13 floorplan and sign-off goals |
@@ -194,7 +194,7 @@ library only.
 | `make finish` | fill, final database, netlist, SPEF, the SDC of each mode, LEF, Liberty at SS, TT and FF, and the GDS streamed by KLayout with a run-time copy of the platform's technology file, which holds the layer numbers |
 | `make handoff` | gathers the hand-off views from the final database into `build/salmon_pal/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chains) and reads them back as a top would, against the block's own timing at SS and FF |
 | `make signoff` | the whole `signoff run`, the hand-off views and the project's own checks; every step runs, and the target fails when any of them fails (SIGNOFF OPEN passes) |
-| `make metal` | a metal-only change on the release's final database, in `build/salmon_pal_metal/`: the change in `flow/salmon_pal/metal_change.tcl` takes spare cells, and only the nets it touches are routed again |
+| `make metal` | a metal-only change on the release's final database, in `build/salmon_pal_metal/`: the change in `flow/salmon_pal/metal_change.tcl` takes spare cells, and only the nets it touches are routed again. The change in the tree is the eco14 rehearsal, which names a net of release 1.4's database and runs at commit ddf9448; it is outside `make signoff` and CI |
 | `make signoff-metal` | the whole `signoff run` of `signoff/salmon_pal_metal.toml`, which holds the base layers frozen against the release, and the spare check on the changed database |
 | `make traffic` | the placed length of the nets between the units and the macro groups (the specification's traffic table) |
 | `make pictures` | the placed and final layout pictures, cells by unit, with the engine's field outlined |
@@ -218,9 +218,9 @@ The RTL is frozen at the derivative's first full pass, release11, whose RTL
 is that of commit 81cb55a (the files under `rtl/` and `macros/` and the
 file list in `design.json`), as the specification's section on the RTL
 freeze states. A later change needs a reason from a report, a review or a
-failing test. The one change since is b30fc37, which stops elaboration at
-unsupported `COLUMNS` widths (design review row E1) and leaves the netlist
-at 8 unchanged. Release 1.0's RTL stays frozen at ea79067.
+failing test. Three changes have been made since (b30fc37, cea03b9 and
+6b7e67e), listed with their reasons in the specification's RTL freeze
+section. Release 1.0's RTL stays frozen at ea79067.
 
 ## Layout of the repository
 
