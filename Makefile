@@ -47,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 finish handoff signoff metal signoff-metal pictures traffic ci-flow cases test tech FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 eco4 finish handoff signoff metal signoff-metal pictures traffic ci-flow cases test tech FORCE
 
 all: place
 
@@ -185,13 +185,28 @@ $(BLOCK_DIR)/5_5_eco.odb: $(STAMPS)/eco3
 	@mkdir -p $(LOGS)
 	ECO_ROUND=3 $(call openroad_at,$(ECO_THREADS)) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/5_5_eco.log
 
+# FOURTH ECO ROUND, LATE PORT REGISTERS AND CHAIN ENDS
+# It writes the final scan order to scan_chains_final.txt, and leaves the
+# placement's scan_chains.txt as placement wrote it.
+eco4: $(BLOCK_DIR)/5_6_eco.odb
+
+ECO4_INPUTS = $(BLOCK_DIR)/5_5_eco.odb $(BLOCK_DIR)/5_5_eco_after.spef $(BLOCK_DIR)/scan_chains.txt flow/lib/eco_ports.tcl \
+  flow/lib/common.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(TECH_DIR)/rc.tcl $(CONSTRAINTS)
+
+$(STAMPS)/eco4: $(BLOCK_DIR)/5_5_eco.odb FORCE
+	$(call stamp,$(ECO4_INPUTS),openroad -version)
+
+$(BLOCK_DIR)/5_6_eco.odb: $(STAMPS)/eco4
+	@mkdir -p $(LOGS)
+	$(call openroad_at,$(ECO_THREADS)) flow/lib/eco_ports.tcl 2>&1 | tee $(LOGS)/5_6_eco.log
+
 # FINAL DATABASE, GDS AND HAND-OFF VIEWS
 finish: $(BLOCK_DIR)/6_final.gds
 
-FINISH_INPUTS = $(BLOCK_DIR)/5_5_eco.odb flow/lib/finish.tcl flow/lib/gds.tcl flow/lib/common.tcl \
+FINISH_INPUTS = $(BLOCK_DIR)/5_6_eco.odb flow/lib/finish.tcl flow/lib/gds.tcl flow/lib/common.tcl \
   flow/$(BLOCK)/setup.tcl $(TECH_SETUP) $(CONSTRAINTS)
 
-$(STAMPS)/finish: $(BLOCK_DIR)/5_5_eco.odb FORCE
+$(STAMPS)/finish: $(BLOCK_DIR)/5_6_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),openroad -version)
 
 $(BLOCK_DIR)/6_final.gds: $(STAMPS)/finish
@@ -204,7 +219,7 @@ $(BLOCK_DIR)/6_final.gds: $(STAMPS)/finish
 HANDOFF_DIR := $(BLOCK_DIR)/handoff
 HANDOFF_VIEWS = $(BLOCK_DIR)/6_final.gds $(BLOCK_DIR)/6_final.v $(BLOCK_DIR)/6_final.spef $(BLOCK_DIR)/$(BLOCK).lef \
   $(foreach corner,SS TT FF,$(BLOCK_DIR)/$(BLOCK)_$(corner).lib) $(foreach mode,func shift,$(BLOCK_DIR)/$(BLOCK)_$(mode).sdc) \
-  $(BLOCK_DIR)/scan_chains.txt
+  $(BLOCK_DIR)/scan_chains_final.txt
 HANDOFF_INPUTS = $(HANDOFF_VIEWS) $(wildcard scripts/handoff_readback*) $(TECH_SETUP)
 
 handoff: $(HANDOFF_DIR)/readback.rpt
@@ -217,7 +232,8 @@ $(HANDOFF_DIR)/readback.rpt: $(STAMPS)/handoff
 	cp $(BLOCK_DIR)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
 	cp $(BLOCK_DIR)/6_final.v $(HANDOFF_DIR)/$(BLOCK).v
 	cp $(BLOCK_DIR)/6_final.spef $(HANDOFF_DIR)/$(BLOCK).spef
-	cp $(filter-out $(BLOCK_DIR)/6_final.%,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	cp $(filter-out $(BLOCK_DIR)/6_final.% $(BLOCK_DIR)/scan_chains_final.txt,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	cp $(BLOCK_DIR)/scan_chains_final.txt $(HANDOFF_DIR)/scan_chains.txt
 	THREADS=$(CHECK_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) tclsh scripts/handoff_readback.tcl 2>&1 | tee $(LOGS)/handoff_readback.log
 
 # SIGN-OFF

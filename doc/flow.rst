@@ -81,6 +81,8 @@ route      ``flow/lib/route.tcl``            10        ``5_route.odb``, violatio
 eco        ``flow/lib/eco.tcl``, round 1     12        ``5_3_eco.odb``, SPEF before and after, reports
 eco2       the same, round 2                 12        ``5_4_eco.odb``, SPEF after, reports
 eco3       the same, round 3 (shift)         12        ``5_5_eco.odb``, SPEF after, reports
+eco4       ``flow/lib/eco_ports.tcl``        12        ``5_6_eco.odb``, SPEF after, report,
+                                                       ``scan_chains_final.txt``
 finish     ``flow/lib/finish.tcl``           12        ``6_final`` database, netlist, SPEF, GDS, LEF,
                                                        Liberty (SS, TT, FF) and SDC (func, shift)
 handoff    ``scripts/handoff_readback.tcl``  4         ``handoff/`` and ``readback.rpt``
@@ -325,6 +327,22 @@ chosen from the clock arrivals when it is read.
 * Round 3 does the same in shift mode, with ``shift.sdc`` and the FF corner
   alone, where shift hold binds. The SE pins of the clock gates are held
   at 0, so that the gates pass the clock.
+* Round 4 (``flow/lib/eco_ports.tcl``) mends two things that the tree and
+  scan stages leave and the other rounds do not look at. A port register
+  more than 25 ps after its clock's mean at SS or FF, on a leaf fed through
+  one of the tree stage's port split buffers, has that split buffer fed
+  from the ancestor, up to four levels above its present feed, whose
+  arrival at SS brings the split's port registers nearest the mean. A
+  scan chain whose last flop takes its D from a reset input or a register
+  of the other clock gets the nearest clean flop before it moved to its
+  end, and the final order goes to ``scan_chains_final.txt``, which the
+  hand-off and the scan checks read. The changes are routed and
+  extracted, and a second session repairs hold as round 2 does. On
+  release15 the tree stage had fed four west leaves from a max-length
+  repeater two levels under the branch of the other west leaves, and
+  ``u_west.pix_q`` read up to 52.5 ps after core_clk's mean at SS, over
+  sign-off's 50 ps port skew; chain 2 ended on the core-up synchronizer's
+  first stage, which sign-off's crossing check fails.
 
 The slew target is 10% under the kit's 320 ps limit because
 ``repair_design`` finds a net by its extracted slew but buffers it against
@@ -406,7 +424,7 @@ buffered from the extraction, and one net in round 2.
 Finish and hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The finish stage reads ``5_5_eco.odb`` with the FF libraries first, places
+The finish stage reads ``5_6_eco.odb`` with the FF libraries first, places
 plain filler (decap placed after routing can break the spacing to the
 wires) and writes the final database, netlist, SPEF, abstract LEF and GDS.
 Each Liberty view and each mode's SDC is written in a session of its own,

@@ -141,7 +141,7 @@ def reset_bound(block, reset_path, lines):
 
 # SCAN CHAINS
 def scan_chains(block, lines):
-    path = block / 'scan_chains.txt'
+    path = block / 'scan_chains_final.txt'
     text = read_text(path)
     chains = {}
     reg_clk_flops = 0

@@ -49,7 +49,7 @@ run_case() {
   tcl_stand_in "$folder/scripts/handoff_readback.tcl" readback "$readback"
   tcl_stand_in "$folder/scripts/check_spares.tcl" spares "$spares"
   touch "$block"/6_final.{gds,v,spef} "$block"/salmon_pal.lef "$block"/salmon_pal_{SS,TT,FF}.lib \
-    "$block"/salmon_pal_{func,shift}.sdc "$block"/scan_chains.txt "$metal"/6_final.gds "$folder/build/tech/setup.tcl"
+    "$block"/salmon_pal_{func,shift}.sdc "$block"/scan_chains.txt "$block"/scan_chains_final.txt "$metal"/6_final.gds "$folder/build/tech/setup.tcl"
 
   local old="-o build/salmon_pal/6_final.gds -o build/salmon_pal_metal/6_final.gds"
   # shellcheck disable=SC2086

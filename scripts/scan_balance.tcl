@@ -1,6 +1,6 @@
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/salmon_pal"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$block_dir/6_final.odb"}]
-set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$block_dir/scan_chains.txt"}]
+set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$block_dir/scan_chains_final.txt"}]
 set chain_count 16
 set balance_limit 0.10
 

@@ -1,6 +1,6 @@
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/salmon_pal"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$block_dir/6_final.v"}]
-set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$block_dir/scan_chains.txt"}]
+set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$block_dir/scan_chains_final.txt"}]
 set work_dir [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "build/scan_shift"}]
 set cell_dir $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 

@@ -59,7 +59,7 @@ if {[info exists ::env(FINISH_CORNER)]} {
 
 # DATABASE AND VIEWS
 # FF first, as in the ECO, so that the FF views keep their own timing groups.
-read_db $block_dir/5_5_eco.odb
+read_db $block_dir/5_6_eco.odb
 read_libraries {FF SS}
 set ::clock_tree_built 1
 read_constraints routed

@@ -190,7 +190,7 @@ library only.
 | `make test` | the test command that CI runs: bench, coverage, mutants, the memory plan check, the predictor chain's timing at `COLUMNS` 14, the exit status of `make signoff` and `make signoff-metal` on stand-in steps, the flow through legalized global placement with its checks, the early sign-off check, the floorplan check, and the spare check with its fault test |
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
-| `make eco`, `make eco2`, `make eco3` | the ECO on the routed database in three rounds: setup, slew and hold repair on extracted parasitics in the functional mode (hold repaired to 7 ps for a 5 ps goal, FF views read first), a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair; each round buffers the loads still over 288 ps of slew (`ECO_REPAIR=0` keeps the routed database) |
+| `make eco`, `make eco2`, `make eco3`, `make eco4` | the ECO on the routed database in four rounds: setup, slew and hold repair on extracted parasitics in the functional mode (hold repaired to 7 ps for a 5 ps goal, FF views read first), a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair, each buffering the loads still over 288 ps of slew (`ECO_REPAIR=0` keeps the routed database); round 4 feeds late port registers' split buffers from a higher tree node and moves a clean flop to the end of a chain that ends on a crossing's capture, then repairs hold |
 | `make finish` | fill, final database, netlist, SPEF, the SDC of each mode, LEF, Liberty at SS, TT and FF, and the GDS streamed by KLayout with a run-time copy of the platform's technology file, which holds the layer numbers |
 | `make handoff` | gathers the hand-off views from the final database into `build/salmon_pal/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chains) and reads them back as a top would, against the block's own timing at SS and FF |
 | `make signoff` | the whole `signoff run`, the hand-off views and the project's own checks; every step runs, and the target fails when any of them fails (SIGNOFF OPEN passes) |
