@@ -681,6 +681,16 @@ A record of each run that decided something follows the table.
      - 0
      - 0
      - cells added 0, moved 0, 4 nets rerouted; SIGNOFF OPEN with 28 passed (drc, lvs, frozen with the supply mesh held), only mutants open; the spare check passes with group 22 taken; see eco14.rst
+   * - release15
+     - a3c6600 (stages to round 3, fresh clone), 1b96f17 (round 4 and the sign-off run, fresh clone on the same build); the release run of 1.5
+     - 8
+     - synthesis to sign-off
+     - +10.40 (sign-off)
+     - 0
+     - +7.02 (sign-off)
+     - 0
+     - 0
+     - 65,724 cells (1,920 spares), 33,313 um2 die; a first sign-off failed port skew (52.5 ps) and crossings (chain 2 ending on a synchronizer), mended by ECO round 4; SIGNOFF OPEN with 27 passed, only mutants open; own checks 9 of 12 (net capacitance 57.3%, slack correlation 2.6 ps optimistic at the tree, port registers +35.0 ps); see release15.rst
 
 Records
 -------
@@ -750,3 +760,6 @@ Records
 * ``eco14.rst``: the metal-only stage on a stand-in, on release14a's and
   on release14's base; no cell added or moved, and sign-off's frozen check
   passes with the supply mesh held.
+* ``release15.rst``: the release run of 1.5 after the chain, status bit
+  and make status mends; a fourth ECO round for late port registers fed
+  through a repeater and a scan chain that ended on a synchronizer.

@@ -8,55 +8,50 @@ Hadamard cost, and sends east either the palette decision with palettes and
 indices or the residuals of the cheaper domain. It is one flat level,
 `salmon_pal`, on ASAP7 at 1.0 GHz, with 11 SRAM macros.
 
-![salmon_pal routed, release14: cells by unit, spare cells in red, macros, the core_clk tree and the engine's field outlined](runs/release14_routed.png)
+![salmon_pal routed, release15: cells by unit, spare cells in red, macros, the core_clk tree and the engine's field outlined](runs/release15_routed.png)
 
-This is **release 1.4**, commit 39f796c, measured by the run release14
-(`runs/release14.rst`). It is derivative 1.1's design, a drop-in
+This is **release 1.5**, commit 1b96f17, measured by the run release15
+(`runs/release15.rst`). It is derivative 1.1's design, a drop-in
 replacement for release 1.0 with the same function, ports, slot of 1,536
 cycles and latency of 1,264 cycles, and one palette engine for the three
-node depths. It has 54,132 cells after synthesis and a die of 258.12 x
-129.06 um (33,313 um2), as release 1.3.
+node depths. It has 54,194 cells after synthesis and a die of 258.12 x
+129.06 um (33,313 um2), as release 1.4, with release 1.4's 80 groups of
+spare cells for changes made in metal only.
 
-Release 1.4 adds spare cells to 1.3's base, for changes made in metal
-only. The RTL, the testbench, the limits, the floorplan and the
-synthesised netlist are 1.3's. The placement stage inserts 80 groups of 24
-cells (flops with their reset gates, inverters, NAND2, NOR2, AOI22, OAI22,
-XOR2, muxes, strong and hold buffers, and the group's own ties), 1,920
-cells and 2.5% of the routed cell area, so that every cell lies within
-20.4 um of a complete group. The specification's Spare cells section gives
-the plan, `scripts/check_spares.tcl` checks it in CI and on the final
-database, and `make metal` with `signoff/salmon_pal_metal.toml` is the
-stage for a metal-only change on this base. The tree stage joins the spare
-flops to their nearest leaves after the tree is built. The ECO splits a
-leaf's slow clock pins into small groups with a buffer each, and gives
-port registers that routing left early a clock buffer of their own.
+Release 1.5 mends three faults of 1.4. At `COLUMNS` 14 the predictor
+chain of a CU whose nodes all meet a full predictor with an odd head
+missed the decision's deadline; a node now starts in the result cycle of
+an 8x8 node, so that chain ends at slot cycle 1,245. A group discarded
+after an early header now sets the early-header status bit. `make
+signoff` and `make signoff-metal` now fail when the sign-off run or any
+later step fails. The new netlist was laid out again from synthesis, and a
+fourth ECO round mends two misses of this layout that 1.4's did not have:
+four west leaves fed from a repeater two levels too deep, which put port
+registers 52.5 ps late, and a scan chain that ended on a synchronizer's
+first stage. The specification's Spare cells section gives the spare
+plan, `scripts/check_spares.tcl` checks it, and `make metal` with
+`signoff/salmon_pal_metal.toml` is the stage for a metal-only change.
 
-The block is **not signed off**. Release14 is `make signoff` from a fresh
-clone in one uninterrupted run of 1 hour 54 minutes, and gave SIGNOFF
-OPEN with 27 checks passed and mutants the only open one. `signoff run
---release` on the same build gave SIGNOFF FAIL with 28 checks passed, the
-lock and the record among them, and mutants the only failed one. The
-metal-only stage was rehearsed on release14's base: two spare buffers
-re-drove a 175 um net, no cell was added or moved, four nets were
-rerouted, and the metal configuration's whole sign-off run gave SIGNOFF
-OPEN with 28 checks passed, drc and lvs among them, and mutants the only
-open one (`runs/eco14.rst`). Release14a (`runs/release14a.rst`), the
-first attempt, took three passes at three commits and left two port
-registers up to 34.4 ps early.
+The block is **not signed off**. Release15's sign-off run (`make signoff`
+in a fresh clone of 1b96f17 on the build folder of the stages, which ran
+only the finish stage again) gave SIGNOFF OPEN with 27 checks passed and
+mutants the only open one. Own checks passed 9 of 12 (below), so `make
+signoff` fails. `signoff run --release` was not run on release15. The
+stages ran from a fresh clone with an empty build folder, in a run that a
+first sign-off stopped on port skew and crossings, which the fourth ECO
+round then mended (`runs/release15.rst`). The metal-only stage was
+rehearsed on release 1.4's base (`runs/eco14.rst`); its change in
+`flow/salmon_pal/metal_change.tcl` names a net of that database and runs
+at commit ddf9448.
 
-What is closed, from release14: timing in both modes at SS, TT and FF
-(setup +16.00 ps in func at SS, hold +6.86 ps at FF), clock slew (50.7 ps
-against 60 ps), signal slew (280.8 ps against 320 ps), port skew (25.8 ps
+What is closed, from release15: timing in both modes at SS, TT and FF
+(setup +10.40 ps in func at SS, hold +7.02 ps), clock slew (47.6 ps
+against 60 ps), signal slew (283.9 ps against 320 ps), port skew (35.1 ps
 in func against 50 ps), drc, lvs, routing, equivalence with the 160 spare
-flops in, gate-level simulation, crossings, structure, IR drop (1.46%),
-power (58.0 mW), the size check, the outline goal, coverage (99.76% of
-lines, 99.23% of branches), and 11 of the 12 own checks: scan shift and
-balance (the spare flops on no chain), SLVT share, pre-route slack
-correlation, the reset X check, core resets inside the read-back passes,
-the memory plan, the port registers (within 25.8 ps at SS, TT and FF), the
-spare check on the placed and final databases, and the hand-off views'
-read-back. The floorplan check passes in CI with the engine field at 90%
-or more.
+flops in, gate-level simulation, crossings, structure, IR drop (1.45%),
+power (58.0 mW), the size check, the outline goal, coverage, the bench
+with the new cases, and the hand-off views' read-back. The floorplan check
+passes in CI with the engine field at 90% or more.
 
 What is open, the first two in `signoff/pending` with their figures and causes:
 
@@ -66,49 +61,61 @@ What is open, the first two in `signoff/pending` with their figures and causes:
   sign-off's bench may not do, so it runs as an own check and does not
   count. The other three change no output and no access that the
   specification fixes.
-- the net capacitance correlation, 57.3% of 4,695 long nets within 10% of
-  extracted against 90% (release 1.3: 57.7%), after three estimates on
+- the net capacitance correlation, 57.3% of 4,763 long nets within 10% of
+  extracted against 90% (release 1.4: 57.3%), after three estimates on
   release 1.0 (`runs/netcap3.rst`).
+- the port registers' own check (30 ps): east output registers on leaves
+  that the tree stage balanced read up to +35.1 ps at SS
+  (`u_east.east_side[2]`), three registers over 30 ps, all at SS, of 453.
+  Round 4 mends only leaves fed through a port split buffer.
+- the slack correlation's own check: the tree stage's median of the 500
+  worst paths reads 2.6 ps optimistic against routed (89.1 against
+  86.5 ps); placement and global route are within its bound.
+- the tree stage's late-leaf step may feed a split buffer from a
+  repeater under the branch, and the scan stitch does not see a
+  synchronizer whose D comes from a reset input; round 4 mended both on
+  this database, but the stages themselves are unchanged.
 - a path into a spare flop on a late leaf can miss hold by more than a
-  group's two hold buffers make up. From the nearest register of another
-  leaf, 17 of the 80 groups' first flops miss through both buffers, the
-  worst -45.1 ps behind one of the ECO's clock sink buffers; 63 meet it
+  group's two hold buffers make up; probed on release 1.4's database only
   (`runs/eco14.rst`).
 - `COLUMNS` widths 13, 15 and 16, which the requirements accept, stop at
-  elaboration, because one palette engine misses the predictor chain's
-  schedule there (design review row E1).
+  elaboration (design review row E1). The chain now holds at 13 in a run
+  with the stop lifted, and still misses at 15 and 16.
+- `signoff run --release` on release15's build was started after the sign-off
+  run and had not ended when this release was recorded, so the lock and the
+  record were not compared against the new figures.
 
 ## Targets
 
 Each row names the run that gave its figure. Rows measured again on
-release14, the release run of 1.4, name it; the others keep release 1.3's
-figures.
+release15, the release run of 1.5, name it; the others keep the figures of
+the earlier run that they name.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk at SS, placed, ideal clock | WNS within 5% of the period (-50 ps) before routing | no negative slack (worst +2.9 ps) with the flow's 50 ps placement margin added to the 30 ps uncertainty; release12's floorplan -23.1 ps | release13 placement, slack correlation check |
-| core_clk after the clock tree, placement estimate | 0 ps | setup +5.0 ps at SS with the 15 ps tree margin; hold +13.1 ps at SS, +5.6 ps at FF | release14 tree stage |
-| global routing | no overflow | 0 overflow; setup +6.8 ps at SS with the 10 ps margin, hold -19.1 ps, on the GCell-priced estimate | release14 global route |
-| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +16.00 ps at SS (func); hold +6.86 ps at FF; clock slew 50.7 ps (limit 60 ps at TT), signal slew 280.8 ps (limit 320 ps) | release14 sign-off run |
-| port registers against the mean clock arrival | within 30 ps | 373 core_clk and 79 reg_clk port registers within 25.8 ps at SS, TT and FF (worst `u_west.pix_q[167]`, late at FF); sign-off's port skew 25.8 ps in func (its limit 50 ps) | release14, `scripts/port_registers.tcl` and sign-off run |
-| first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release14 sign-off run, bench |
-| throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release14 sign-off run, workload |
+| core_clk after the clock tree, placement estimate | 0 ps | setup +5.7 ps at SS with the 15 ps tree margin; hold +16.9 ps at SS, +5.4 ps at FF | release15 tree stage |
+| global routing | no overflow | 0 overflow; setup +1.8 ps at SS with the 10 ps margin, hold -16.5 ps, on the GCell-priced estimate | release15 global route |
+| core_clk, routed and extracted, setup and hold at SS and FF | 0 ps | sign-off: setup +10.40 ps at SS (func); hold +7.02 ps; clock slew 47.6 ps (limit 60 ps at TT), signal slew 283.9 ps (limit 320 ps) | release15 sign-off run |
+| port registers against the mean clock arrival | within 30 ps | 450 of 453 port registers within 30 ps at SS, TT and FF; 3 east output registers up to +35.0 ps at SS (`u_east.east_side[2]`, missed); sign-off's port skew 35.1 ps in func (its limit 50 ps) | release15, `scripts/port_registers.tcl` and sign-off run |
+| first east word after the CU's first group | at most 1,800 cycles, equal for every CU | 1,264 in every run, spread 0 | release15 sign-off run, bench |
+| throughput | one CU per 1,536-cycle slot | 1,536 cycles per CU | release15 sign-off run, workload |
 | predictor chain | chain end by slot cycle 1,255, so that `pal_decide` has the 32x32 rate by 1,251 | on the slowest chain that the node count allows, 32x32 rate at 1,221 and chain end at 1,225 at `COLUMNS` 8, 1,241 and 1,245 at 14; 1,021 at the latest legal arrival at 8 | `scripts/chain_timing.sh` at ba9b1df, each width, and at 14 in CI |
 | compare columns | planned 12, accepted 8 to 16 | built at 8; 8 to 12 and 14 supported, 13, 15 and 16 stop at elaboration (missed) | elaboration of the RTL at b30fc37 by `read_slang` with `COLUMNS` 7, 8 and 12 to 17 |
-| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 544 to 545 flops (0.2%), 160 spare flops on no chain, a shift simulation of 801 cycles on the final netlist | release14, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
+| scan | 16 chains balanced within 10%, a shift simulation through every chain | 16 chains of 544 to 545 flops (0.2%), 160 spare flops on no chain, a shift simulation of 801 cycles on the final netlist in the final chain order | release15, `scripts/scan_balance.tcl` and `scripts/scan_shift.tcl` |
 | outline and starting utilization | 2:1, 52%, die below release 1.0's 41,888 um2 | 258.12 x 129.06 um die (33,313 um2), 52.0% | release13 floorplan and sign-off goals |
-| SLVT share | at most 28% of cells | 0 of 65,625 cells | release14, `scripts/slvt_share.tcl` |
+| SLVT share | at most 28% of cells | 0 of 65,724 cells | release15, `scripts/slvt_share.tcl` |
 | no control output unknown after reset | four-state simulation | passes: 35 reset cycles, 83 control items in each state check, 0 unknown | release13, `scripts/reset_x_check.sh` |
 | core reset inside the read-back passes | the first CU after it as after any reset | 10 cuts in cycles 387 to 908 and in short CUs, 0 mismatches | release13, `scripts/reset_in_pass.sh` |
 | memory traffic | every macro access as the pass plan and the Memories section state | 8 of 8 bench runs on the RTL, 145 CUs, 551,556 macro accesses and 212,936 wrapper reads, 0 misses | release13, `scripts/memory_plan_check.sh` |
-| cells | about 50,000 in the requirements' estimate | 54,132 after synthesis at `COLUMNS` 8 (60,733 at 12; sign-off's own count is 54,121), 65,625 after routing, 1,920 of them spares | release14 synthesis and sign-off run |
+| cells | about 50,000 in the requirements' estimate | 54,194 after synthesis at `COLUMNS` 8 (60,733 at 12 on release 1.4's RTL; sign-off's own count is 54,183), 65,724 after routing, 1,920 of them spares | release15 synthesis and sign-off run |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check | flow settings |
-| static IR drop | 3% per rail | worst rail 1.46% (SRAM power as stated in the limits, so an estimate) | release14 sign-off run |
-| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 57.3% of 4,695 nets on the GCell-priced global route estimate, worst layer M6 38.8% of 1,321; release13 read 57.7%, release1 60.5% | release14, `scripts/net_cap_correlation.tcl`; missed |
-| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement +2.6 and +60.8 ps, tree +5.0 and +60.1 ps, global route +6.8 and +79.7 ps, against routed +16.0 and +91.2 ps | release14, `scripts/slack_correlation.tcl` |
-| hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release14, `scripts/handoff_readback.tcl` |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30 (missed) and 18 of 20 | release14 sign-off run; listed in `signoff/pending` |
-| coverage | 90% of lines and branches | 99.76% of lines, 99.23% of branches | release14 sign-off run, and in CI |
+| static IR drop | 3% per rail | worst rail 1.45% (SRAM power as stated in the limits, so an estimate) | release15 sign-off run |
+| net capacitance correlation | within 10% for 90% of routed nets over 30 um | 57.3% of 4,763 nets on the GCell-priced global route estimate, worst layer M4 37.8% of 699; release14 read 57.3%, release13 57.7%, release1 60.5% | release15, `scripts/net_cap_correlation.tcl`; missed |
+| pre-route slack correlation | no more optimistic than routed, within 50 ps | WNS and median of the 500 worst: placement +1.4 and +85.5 ps, tree +5.7 and +89.1 ps (median 2.6 ps optimistic, missed), global route +1.8 and +78.3 ps, against routed +10.4 and +86.5 ps | release15, `scripts/slack_correlation.tcl` |
+| hand-off views | read back as a top would, within 5 ps of the block's own timing | 1,544 port figures of the SS and FF Liberty views within 5 ps | release15, `scripts/handoff_readback.tcl` |
+| mutants | 26 of 30, 14 of 20 in control | 23 of 30 (missed) and 18 of 20 | release15 sign-off run; listed in `signoff/pending` |
+| coverage | 90% of lines and branches | 99.76% of lines, 99.23% of branches | release15 sign-off run, and in CI |
 
 `COLUMNS` is 8, the smallest compare width the requirements accept and
 the one nearest their estimate of about 50,000 cells: synthesis gives
@@ -130,10 +137,11 @@ Known weaknesses, none of which fails a check:
   spare flops and registers onto one leaf spread over 67 by 92 um, which
   the ECO splits with eight buffers (release14a and release14). Joining
   them to pure leaves only was not tried.
-- The tree stage's own port register report still reads the west input
-  registers up to +34.7 ps late at FF on its estimate of the clock wires.
-  Routed and extracted they are within +25.8 ps, and the ECO mends only
-  early port registers, so a late one after routing would stay late.
+- The tree stage's own port register report read -26.7 to +63.0 ps at SS
+  on release15, on its estimate of the clock wires. The ECO mends early
+  port registers (round 1) and late ones fed through a port split buffer
+  (round 4); a late one on another leaf stays late (release15: three east
+  output registers up to +35.0 ps).
 - The core_clk insertion delay at SS spreads from 228.9 to 368.2 ps around
   its mean of 277.0 ps on the hand-off read-back (release14). A listing of
   every register's clock arrival at SS on release14's final database (an
