@@ -163,6 +163,10 @@ its database from the same files; the finish stage ran again (22:25 to
            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
    SIGNOFF OPEN salmon_pal (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+After the hand-off read-back and the own checks, ``make`` ended at
+23:11:42 (44 minutes with the finish stage) with ``signoff: failed: own
+checks`` and status 2, as the new recipe gives it.
+
 Port skew in func is now 35.1 ps at SS (``u_east.east_side[2]``), 22.8 ps
 at TT and 24.1 ps at FF, against 50 ps. The mutant draw still has 23 of 30
 caught; survivor 1 is ``branch_live`` inverted as before.
