@@ -215,8 +215,10 @@ Each stage saves its database and runs again only when the content of its
 inputs changes. Each flow stage also runs at a thread count fixed in the
 Makefile (`PLACE_THREADS`, `CTS_THREADS` and so on), because placement,
 the tree, routing and the repairs repeat exactly only at one count. A clean
-`make signoff` took 1 hour 54 minutes on 15 cores (release14), the flow
-to the GDS 1 hour 30 minutes of it; a stage's time is in its run record. The flow itself is described in the flow plan,
+`make signoff` took 1 hour 54 minutes on 15 cores alone on the machine
+(release14), the flow to the GDS 1 hour 30 minutes of it. Release15's
+stages took 2 hours 50 minutes beside other runs, and its fourth ECO round
+and sign-off 62 and 44 minutes; a stage's time is in its run record. The flow itself is described in the flow plan,
 the views and how a top uses them in the integration notes, and the
 estimates against extraction in the correlation report, all in `doc/`.
 
@@ -246,6 +248,18 @@ section. Release 1.0's RTL stays frozen at ea79067.
 | `signoff/` | the sign-off configuration, the locked limits and the list of misses |
 | `doc/` | specification, interface, integration notes, flow plan, correlation report, design review |
 | `runs/` | run table, run records and layout pictures |
+
+## Release 1.4
+
+Release 1.4 is commit 39f796c, measured by the run release14
+(`runs/release14.rst`), one uninterrupted `make signoff` from a fresh
+clone (1 hour 54 minutes). It is **not signed off**: SIGNOFF OPEN with 27
+checks passed and mutants the only open one, and `signoff run --release`
+failed on mutants alone with 28 passed. Setup +16.00 ps in func at SS,
+hold +6.86 ps at FF, port skew 25.8 ps, clock slew 50.7 ps, 65,625 cells
+after routing with 1,920 spares. Own checks passed 11 of 12, with the net
+capacitance correlation missed at 57.3%. It added the spare cells to 1.3's
+base; its `make signoff` ended with the status of the own checks alone.
 
 ## Release 1.3
 
