@@ -690,7 +690,7 @@ A record of each run that decided something follows the table.
      - +7.02 (sign-off)
      - 0
      - 0
-     - 65,724 cells (1,920 spares), 33,313 um2 die; a first sign-off failed port skew (52.5 ps) and crossings (chain 2 ending on a synchronizer), mended by ECO round 4; SIGNOFF OPEN with 27 passed, only mutants open; own checks 9 of 12 (net capacitance 57.3%, slack correlation 2.6 ps optimistic at the tree, port registers +35.0 ps); see release15.rst
+     - 65,724 cells (1,920 spares), 33,313 um2 die; a first sign-off failed port skew (52.5 ps) and crossings (chain 2 ending on a synchronizer), mended by ECO round 4; SIGNOFF OPEN with 27 passed, only mutants open; ``--release`` SIGNOFF FAIL on mutants alone, 28 passed with the lock and the record; own checks 9 of 12 (net capacitance 57.3%, slack correlation 2.6 ps optimistic at the tree, port registers +35.0 ps); see release15.rst
 
 Records
 -------

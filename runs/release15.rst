@@ -170,8 +170,17 @@ checks`` and status 2, as the new recipe gives it.
 Port skew in func is now 35.1 ps at SS (``u_east.east_side[2]``), 22.8 ps
 at TT and 24.1 ps at FF, against 50 ps. The mutant draw still has 23 of 30
 caught; survivor 1 is ``branch_live`` inverted as before.
-``signoff run --release`` was not run on release15 for want of time, so
-the lock and the record were not compared against the new figures.
+``signoff run --release`` on the same build at 1b96f17 (22:58:24 to
+23:29:14, beside the own checks and a CI run), with the lock folder
+reachable from the clone, compared the figures with the
+``runs/signoff.csv`` that the sign-off run wrote, and fails on mutants
+alone:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL salmon_pal (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures
 -------
@@ -238,8 +247,6 @@ Not done
 * Own checks: the net capacitance correlation (57.3%), the slack
   correlation at the tree stage (2.6 ps optimistic) and the port
   registers (three east output registers up to +35.0 ps at SS) fail.
-* ``signoff run --release`` on this build was started after the sign-off
-  run and had not ended when this record was written.
 * The tree stage's late-leaf step and the scan stitch's crossing search
   are unchanged; round 4 mends their results on the routed database.
   A change to either stage needs a run from placement.

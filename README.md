@@ -36,7 +36,7 @@ The block is **not signed off**. Release15's sign-off run (`make signoff`
 in a fresh clone of 1b96f17 on the build folder of the stages, which ran
 only the finish stage again) gave SIGNOFF OPEN with 27 checks passed and
 mutants the only open one. Own checks passed 9 of 12 (below), so `make
-signoff` fails. `signoff run --release` was not run on release15. The
+signoff` fails. `signoff run --release` on the same build gave SIGNOFF FAIL on mutants alone, with 28 checks passed, the lock and the record (19 of 19) among them. The
 stages ran from a fresh clone with an empty build folder, in a run that a
 first sign-off stopped on port skew and crossings, which the fourth ECO
 round then mended (`runs/release15.rst`). The metal-only stage was
@@ -81,9 +81,6 @@ What is open, the first two in `signoff/pending` with their figures and causes:
 - `COLUMNS` widths 13, 15 and 16, which the requirements accept, stop at
   elaboration (design review row E1). The chain now holds at 13 in a run
   with the stop lifted, and still misses at 15 and 16.
-- `signoff run --release` on release15's build was started after the sign-off
-  run and had not ended when this release was recorded, so the lock and the
-  record were not compared against the new figures.
 
 ## Targets
 
