@@ -90,7 +90,11 @@ proc route_pass {pass} {
     if {$attempts > 3 || ![llength $pins]} {
       error "eco round 4: detailed route failed ($message), see $log"
     }
-    set iterm [$block findITerm [string map {\\ ""} [lindex $pins end]]]
+    set pin_name [lindex $pins end]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
       error "eco round 4: detailed route failed on [lindex $pins end], see $log"
     }
@@ -199,6 +203,9 @@ puts "eco: [timing_line {round 4, extracted}]"
 puts $report [timing_line "before round 4"]
 global_route -start_incremental
 
+# The placement's chain file stays as placement wrote it, and the order of
+# the final database goes to a file of its own.
+set chain_file $block_dir/scan_chains_final.txt
 proc write_chains {path header chains} {
   set channel [open $path.new w]
   puts $channel $header
@@ -221,8 +228,10 @@ proc write_chains {path header chains} {
 set port_bound_ps [expr {$port_register_spread_ps - 5}]
 set offsets [port_register_offsets [port_register_cells $port_register_inputs $port_register_outputs]]
 set late_splits {}
+set late_count 0
 dict for {pin offset} $offsets {
   if {$offset <= $port_bound_ps} continue
+  incr late_count
   set leaf_driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
   if {$leaf_driver eq "NULL"} continue
   set leaf_input [[[$leaf_driver getInst] findITerm A] getNet]
@@ -233,12 +242,6 @@ dict for {pin offset} $offsets {
     continue
   }
   dict set late_splits [$split getName] 1
-}
-set late_count 0
-dict for {pin offset} $offsets {
-  if {$offset > $port_bound_ps} {
-    incr late_count
-  }
 }
 puts $report "port register clock pins over $port_bound_ps ps late: $late_count"
 
@@ -447,7 +450,7 @@ dict for {chain lines} $chains {
       lappend moved $iterm
     }
   }
-  set moved_ports [lsearch -all -inline [$last_out getBTerms] *]
+  set moved_ports [$last_out getBTerms]
   if {![llength $moved] && ![llength $moved_ports]} {
     error "eco round 4: chain $chain's scan-out path from [$last_inst getName] not found"
   }
@@ -491,10 +494,6 @@ if {![llength $changed_nets]} {
   file copy -force $input_spef $block_dir/${eco_name}_after.spef
   exit
 }
-
-# The placement's chain file stays as placement wrote it, and the order of
-# the final database goes to a file of its own.
-set chain_file $block_dir/scan_chains_final.txt
 
 # PASS 1: THE NEW CONNECTIONS
 destroy_wires [lsort -unique $changed_nets]
