@@ -252,5 +252,10 @@ Not done
   A change to either stage needs a run from placement.
 * The spare hold probe, the integration notes' figures and the metal-only
   rehearsal were not run again on this database; they keep release14's.
+* Round 4's script was mended after this run (2c8781c) on the path
+  where nothing is to be mended, which stopped on an unset chain file
+  name; this run took the other path. Run on release15's own round 4
+  output, the mended script keeps the database and writes the chain order
+  unchanged, where 1b96f17's stopped with ``can't read "chain_file"``.
 * The stages shared the machine with other runs, so their times are not
   comparable with release14's.

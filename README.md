@@ -53,7 +53,7 @@ power (58.0 mW), the size check, the outline goal, coverage, the bench
 with the new cases, and the hand-off views' read-back. The floorplan check
 passes in CI with the engine field at 90% or more.
 
-What is open, the first two in `signoff/pending` with their figures and causes:
+What is open, the first four in `signoff/pending` with their figures and causes:
 
 - mutants, 23 of 30 caught against 26 needed, with 18 of 20 in control, on
   the derivative's draw, unchanged since 1.1. The memory plan check
@@ -65,8 +65,9 @@ What is open, the first two in `signoff/pending` with their figures and causes:
   extracted against 90% (release 1.4: 57.3%), after three estimates on
   release 1.0 (`runs/netcap3.rst`).
 - the port registers' own check (30 ps): east output registers on leaves
-  that the tree stage balanced read up to +35.1 ps at SS
-  (`u_east.east_side[2]`), three registers over 30 ps, all at SS, of 453.
+  that the tree stage balanced read up to +35.0 ps at SS
+  (`u_east.east_side[2]`; sign-off's port skew reads 35.1 ps), three
+  registers over 30 ps, all at SS, of 453.
   Round 4 mends only leaves fed through a port split buffer.
 - the slack correlation's own check: the tree stage's median of the 500
   worst paths reads 2.6 ps optimistic against routed (89.1 against
@@ -178,6 +179,17 @@ Known weaknesses, none of which fails a check:
 - The hand-off shift SDC holds the clock gates' SE pins at 0 by case
   analysis, so that OpenSTA clocks the gated registers in shift. A top must
   keep those leaf-pin constraints.
+- Round 4's script changed after release 1.5 (2c8781c): the path taken
+  when there is nothing to mend no longer stops on an unset file name, a
+  path release15 did not take. Its stamp differs from 1b96f17's, so a
+  `make signoff` at a later commit on release15's build folder runs round
+  4 again (about an hour), which finds nothing to mend there: run on its
+  own output it keeps the database (30 east pins over 25 ps left, none on
+  a split buffer, no chain to move).
+- Round 4 repeats eco.tcl's lock-and-legalize and changed-cell loops and
+  its route retry. One proc in `flow/lib/common.tcl` could serve both,
+  but common.tcl and eco.tcl are inputs of every released stage, so that
+  change waits for the next run from synthesis.
 - The outline is the locked goal, and the floorplan stage sizes the die
   from the cell area.
 - The global route stage's repairs use the set-up's per-layer RC; only its
