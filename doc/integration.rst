@@ -461,7 +461,8 @@ error sets its own bit in STATUS.
      - 2
 
 * The bits are sticky and are cleared by writing a one or by a core reset.
-  An event in the same cycle as a clear keeps its bit set.
+  An event in cycle k sets its bit at the end of cycle k + 2, after a clear
+  executed in that cycle.
 * The block has no interrupt output, so software polls STATUS.
 * A short CU also shows in its HEADER word (bit 10) and in LAST_DECISION.
 * CU_COUNT counts accepted headers since the core reset, so comparing it
@@ -477,11 +478,13 @@ rises at most 8 ``reg_clk`` cycles after the first edge that sees
 it low. Every access is executed exactly once.
 
 * CONTROL, ERROR_LIMIT, PALETTE_CAP and RATE_WEIGHTS are copied into
-  shadow registers in the cycle of each accepted header, and a CU uses its
-  shadows. A write therefore applies from the next accepted header.
+  shadow registers at the end of the cycle after each accepted header, and
+  a CU uses its shadows. A write therefore applies from the next accepted
+  header.
 * The core executes a write before it raises the acknowledge, so a write
   acknowledged before a header is presented applies to that header's CU. A
-  write executed in the header's own cycle applies from the header after it.
+  write executed in the cycle after the header's applies from the header
+  after it.
 * PALETTE_CAP is clamped to ``COLUMNS``, which software reads from IDENT
   bits 7:0.
 * After a core reset every register holds its reset value again.

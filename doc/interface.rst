@@ -122,10 +122,10 @@ listed fields read zero.
      - constant
      - bits 31:16 0x0501, 15:8 revision 0x01, 7:0 ``COLUMNS``
 
-A west event in cycle k (cycle 384 of the CU for a short CU) shows in
-STATUS and CU_COUNT to a read executed from cycle k + 3. When a status
-event and a write of one to its bit fall in the same cycle, the bit stays
-set. The rw registers read back the stored value. The registers of the CU
+A west event in cycle k (cycle 384 of the CU for a short CU) sets its
+STATUS bit and counts in CU_COUNT at the end of cycle k + 2, after any
+clear of the bit served in that cycle, so a read executed from cycle k + 3
+sees it. The rw registers read back the stored value. The registers of the CU
 in progress are the shadows loaded at its header, so a write changes
 nothing before the next accepted header.
 

@@ -501,11 +501,12 @@ PALETTE_CAP takes bits 4:0 of the write data and then clamps to
 CONTROL bits 2:0.
 
 The registers sit in the core_clk domain. The control, error limit,
-palette cap and rate weights registers are copied into shadow registers in
-the cycle of each accepted header, and the CU uses the shadows. A write
-therefore takes effect from the next accepted header; a write served in the
-same cycle as that header takes effect from the header after it. The map
-and the register port protocol are in the interface description.
+palette cap and rate weights registers are copied into shadow registers at
+the end of the cycle after each accepted header, and the CU uses the
+shadows. A write therefore takes effect from the next accepted header; a
+write served in the cycle after that header takes effect from the header
+after it. The map and the register port protocol are in the interface
+description.
 
 Memories
 --------
