@@ -19,6 +19,9 @@ proc unit_cells {patterns} {
       }
     }
   }
+  # A net's drivers are listed once per call, since the scan enable, the
+  # scan tie and the clock nets reach thousands of flops each.
+  set drivers [dict create]
   while {[llength $pending]} {
     set inst [lindex $pending end]
     set pending [lreplace $pending[set pending {}] end end]
@@ -26,9 +29,13 @@ proc unit_cells {patterns} {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set source [$driver getInst]
+      if {![dict exists $drivers $net]} {
+        dict set drivers $net [lmap pin [$net getITerms] {
+          if {![$pin isOutputSignal]} continue
+          $pin getInst
+        }]
+      }
+      foreach source [dict get $drivers $net] {
         set master [$source getMaster]
         if {[$master isBlock] || [$master isSequential] || [dict exists $claimed [$source getName]]} continue
         dict set claimed [$source getName] 1
