@@ -47,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 eco4 finish handoff signoff metal signoff-metal pictures traffic ci-flow cases test tech FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco eco2 eco3 eco4 finish handoff signoff metal signoff-metal pictures traffic ci-flow cases test test-sim test-flow test-make tech FORCE
 
 all: place
 
@@ -313,11 +313,23 @@ ci-flow: $(BLOCK_DIR)/3_1_gplace.odb
 cases:
 	python3 model/make_cases.py --columns $(COLUMNS) --out tests/cases
 
+# The simulation half and the flow half share no file, so they run side by
+# side, each one's output printed whole when it ends. The simulation half
+# takes the cores that the flow's THREADS leaves.
+TEST_JOBS ?= 7
+
 test:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/ci/bench
-	THREADS=$(THREADS) WORK_DIR=build/ci/memory_plan scripts/memory_plan_check.sh
-	THREADS=$(THREADS) WORK_DIR=build/ci/chain_timing scripts/chain_timing.sh --columns 14
+	$(MAKE) --no-print-directory --output-sync=target -j2 test-sim test-flow
+
+test-sim:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(TEST_JOBS) --out build/ci/bench
+	THREADS=$(TEST_JOBS) WORK_DIR=build/ci/memory_plan scripts/memory_plan_check.sh
+	THREADS=$(TEST_JOBS) WORK_DIR=build/ci/chain_timing scripts/chain_timing.sh --columns 14
+
+test-make:
 	scripts/make_status_check.sh
+
+test-flow:
 	$(MAKE) ci-flow
 	signoff run signoff/$(BLOCK).toml --early $(BLOCK_DIR)/3_1_gplace.odb --out build/ci/early
 	STAGE_DB=$(BLOCK_DIR)/3_1_gplace.odb $(OPENROAD) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
