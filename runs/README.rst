@@ -691,6 +691,16 @@ A record of each run that decided something follows the table.
      - 0
      - 0
      - 65,724 cells (1,920 spares), 33,313 um2 die; a first sign-off failed port skew (52.5 ps) and crossings (chain 2 ending on a synchronizer), mended by ECO round 4; SIGNOFF OPEN with 27 passed, only mutants open; ``--release`` SIGNOFF FAIL on mutants alone, 28 passed with the lock and the record; own checks 9 of 12 (net capacitance 57.3%, slack correlation 2.6 ps optimistic at the tree, port registers +35.0 ps); see release15.rst
+   * - ci20
+     - b451bb8, ``.ci/run`` on a clean clone with an empty HOME
+     - 8
+     - legalized global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 2_floorplan.odb byte-identical to release15's; every step passed in 894 s (ci19 at 92fada1: 2,000 s); see ci20.rst
 
 Records
 -------
@@ -763,3 +773,6 @@ Records
 * ``release15.rst``: the release run of 1.5 after the chain, status bit
   and make status mends; a fourth ECO round for late port registers fed
   through a repeater and a scan chain that ended on a synchronizer.
+* ``ci20.rst``: CI from 2,000 s to 894 s, with the floorplan stage's unit
+  script listing each net's drivers once and the test's two halves side by
+  side.

@@ -152,11 +152,6 @@ Known weaknesses, none of which fails a check:
   sign-off holds unchanged, and leaves the signal layers free.
 - The tree stage adds 789 shift hold buffers (release 1.3: 675, release
   1.2: 371) and 7,466 functional ones (release 1.3: 6,943).
-- The floorplan stage takes about 8 minutes against release 1.2's 3, and
-  CI's `make test` 15.3 to 16.9 minutes (919 s on a clean clone of
-  a7e1fc4 with an empty HOME, 1,015 s at 2e98447 beside another run; the
-  spare check and its fault test take about 40 s of it) against about 10
-  at release 1.2.
 - The predictor's branch for a fourth free image slot cannot be reached,
   since at most two slots are in use when a node starts. It stays in the
   RTL as dead code.
@@ -185,7 +180,10 @@ Known weaknesses, none of which fails a check:
   `make signoff` at a later commit on release15's build folder runs round
   4 again (about an hour), which finds nothing to mend there: run on its
   own output it keeps the database (30 east pins over 25 ps left, none on
-  a split buffer, no chain to move).
+  a split buffer, no chain to move). The floorplan's unit script changed
+  too (b0c1d8d), so that stage runs again first (about 2 minutes); its
+  database is byte-identical to release15's, so the stages between run
+  no more (run ci20).
 - Round 4 repeats eco.tcl's lock-and-legalize and changed-cell loops and
   its route retry. One proc in `flow/lib/common.tcl` could serve both,
   but common.tcl and eco.tcl are inputs of every released stage, so that
@@ -204,7 +202,8 @@ library only.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: bench, coverage, mutants, the memory plan check, the predictor chain's timing at `COLUMNS` 14, the exit status of `make signoff` and `make signoff-metal` on stand-in steps, the flow through legalized global placement with its checks, the early sign-off check, the floorplan check, and the spare check with its fault test |
+| `make test` | the test command that CI runs, in two halves side by side: `make test-sim` (bench, coverage, mutants, the memory plan check, the predictor chain's timing at `COLUMNS` 14) and `make test-flow` (the flow through legalized global placement with its checks, the early sign-off check, the floorplan check, and the spare check with its fault test) |
+| `make test-make` | the exit status of `make signoff` and `make signoff-metal` on stand-in steps; a test of the build scripts, outside CI |
 | `make place` | synthesis, floorplan and placement into `build/salmon_pal/` |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing and detailed routing, each from the stage before |
 | `make eco`, `make eco2`, `make eco3`, `make eco4` | the ECO on the routed database in four rounds: setup, slew and hold repair on extracted parasitics in the functional mode (hold repaired to 7 ps for a 5 ps goal, FF views read first), a second functional round for what the first round's extraction or router still shows, and a round of shift-mode hold repair, each buffering the loads still over 288 ps of slew (`ECO_REPAIR=0` keeps the routed database); round 4 feeds late port registers' split buffers from a higher tree node and moves a clean flop to the end of a chain that ends on a crossing's capture, then repairs hold |
@@ -218,7 +217,9 @@ library only.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `signoff run signoff/salmon_pal.toml --only lock,design,bench` runs the
-testbench alone in about two minutes.
+testbench alone in about two minutes. CI's `.ci/run` took 894 s on a clean
+clone of b451bb8 with an empty HOME, alone on the machine (run ci20), the
+simulation half being the longer.
 
 Each stage saves its database and runs again only when the content of its
 inputs changes. Each flow stage also runs at a thread count fixed in the
