@@ -64,9 +64,13 @@ are unchanged. The same timed script then spent 13 s there and 119 s in
 all. Its ``2_floorplan.odb`` equals release15's and ci19's byte for byte
 (sha256 02ad4f9d4fbbf1633e2edcfeb8c63acf9689c8572f3f7cb722c5e9e686166e7e
 for all three), and its log is the same line for line. The placement
-stamp hashes that database, so by the Makefile's stamps a build folder of
-release15 runs the floorplan stage again at HEAD and then nothing before
-ECO round 4, whose script changed in 2c8781c. That was not run. The
+stamp hashes that database, so a build folder of release15 runs the
+floorplan stage again at HEAD and then nothing before ECO round 4, whose
+script changed in 2c8781c. ``make place`` at 9412ed2 on a copy of
+release15's build folder up to placement (its tech folder, stamps,
+netlist, floorplan and placement) ran the floorplan stage in 109 s, wrote
+the same database, and left the placement stamp and ``3_place.odb`` as
+they were. The
 floorplan check uses the same script (69 s in ci19, 18 s in ci20), and so
 does the interface traffic report, which was not timed.
 

@@ -182,8 +182,10 @@ Known weaknesses, none of which fails a check:
   own output it keeps the database (30 east pins over 25 ps left, none on
   a split buffer, no chain to move). The floorplan's unit script changed
   too (b0c1d8d), so that stage runs again first (about 2 minutes). Its
-  database is byte-identical to release15's (run ci20), so by the stamps
-  no stage between it and round 4 runs again; that rerun was not made.
+  database is byte-identical to release15's, so no stage between it and
+  round 4 runs again: `make place` at 9412ed2 on a copy of release15's
+  build up to placement ran the floorplan stage (109 s), and kept the
+  placement stamp and `3_place.odb` (run ci20).
 - Round 4 repeats eco.tcl's lock-and-legalize and changed-cell loops and
   its route retry. One proc in `flow/lib/common.tcl` could serve both,
   but common.tcl and eco.tcl are inputs of every released stage, so that
