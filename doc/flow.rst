@@ -548,10 +548,10 @@ the Makefile that built the present databases, and so do the sessions that
 the tree and ECO stages start. Synthesis and CI's flow half take
 ``THREADS`` (8, set to 5 in run10), and CI's simulation half, which runs
 beside it, ``TEST_JOBS`` (7). Run10 repeated run8's netlist, placed DEF
-and scan chains byte for byte, and its tree report line for line. Release1 repeated
-run10's netlist, placed DEF, scan chains, tree, global route and routed
-databases byte for byte, so its figures up to detailed routing are
-run10's.
+and scan chains byte for byte, and its tree report line for line.
+Release1 repeated run10's netlist, placed DEF, scan chains, tree, global
+route and routed databases byte for byte, so its figures up to detailed
+routing are run10's.
 
 A stage runs again when the content of its inputs changes, not their
 dates. Its stamp in ``build/salmon_pal/stamps`` holds the SHA-256 of every

@@ -70,9 +70,8 @@ script changed in 2c8781c. ``make place`` at 9412ed2 on a copy of
 release15's build folder up to placement (its tech folder, stamps,
 netlist, floorplan and placement) ran the floorplan stage in 109 s, wrote
 the same database, and left the placement stamp and ``3_place.odb`` as
-they were. The
-floorplan check uses the same script (69 s in ci19, 18 s in ci20), and so
-does the interface traffic report, which was not timed.
+they were. The floorplan check uses the same script (69 s in ci19, 18 s
+in ci20), and so does the interface traffic report, which was not timed.
 
 b451bb8 runs ``make test`` as two jobs, the simulation half (``make
 test-sim``) and the flow half (``make test-flow``), which share no file.
