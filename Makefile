@@ -314,8 +314,8 @@ cases:
 	python3 model/make_cases.py --columns $(COLUMNS) --out tests/cases
 
 # The simulation half and the flow half share no file, so they run side by
-# side, each one's output printed whole when it ends. The simulation half
-# takes the cores that the flow's THREADS leaves.
+# side, each one's output printed whole when it ends. TEST_JOBS for the
+# simulation half and CI's THREADS of 8 for the flow fill 15 cores.
 TEST_JOBS ?= 7
 
 test:
