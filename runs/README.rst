@@ -700,7 +700,7 @@ A record of each run that decided something follows the table.
      - not timed
      - not routed
      - not run
-     - 2_floorplan.odb byte-identical to release15's; every step passed in 894 s (ci19 at 92fada1: 2,000 s); see ci20.rst
+     - 2_floorplan.odb byte-identical to release15's; every step passed in 894 s (ci19 at 92fada1: 2,000 s; ci21 at 22d6ac8: 871 s; ci22 at d2c9946: 847 s); see ci20.rst
 
 Records
 -------

@@ -85,5 +85,9 @@ on the machine: every step passed as in ci19, and it ended in 894 s
 (``ci: make test passed in 894 s``). The mutant check gave the same
 23 of 30.
 
+Two more runs of ``.ci/run`` in the same way, on commits whose changes
+after b451bb8 are documents and records only, passed with the same
+results: ci21 (22d6ac8) in 871 s and ci22 (d2c9946) in 847 s.
+
 Not done: the chain timing build, the longest step left, was not shortened,
 and no CI run was timed on a machine shared with other runs.
